@@ -1,0 +1,455 @@
+Vanderhoof-HPU interface
+========================
+
+Vanderhoof-HPU takes one dTOF histogram per zone on an AXI4-Stream input, corrects it for pile-up,
+correlates it with a pulse template and sends the four strongest echoes of the zone on an
+AXI4-Stream output. Configuration and templates arrive over the SoC's daisy-chained register
+ring. An ambient-image bus crosses the block unchanged. This document gives everything that is
+seen at the ports and in the registers. The formats and the arithmetic are defined in the plan
+(Vanderhoof-HPU plan, sections Formats and Processing).
+
+Top level
+---------
+
+The top module is ``vanderhoof_hpu``.
+
+.. list-table:: Parameters
+   :header-rows: 1
+
+   * - Parameter
+     - Default
+     - Meaning
+   * - ``TAPS``
+     - 8
+     - Matched-filter taps, 6 to 12
+   * - ``NODE_ID``
+     - 8'h11
+     - Register-ring node number
+
+.. list-table:: Ports
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - Core clock, 941 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - south
+     - Register-ring clock, 10 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Ring reset, active low
+   * - ``hist_tdata``
+     - in
+     - 64
+     - clk
+     - north
+     - Histogram stream data
+   * - ``hist_tvalid``
+     - in
+     - 1
+     - clk
+     - north
+     - Histogram stream valid
+   * - ``hist_tlast``
+     - in
+     - 1
+     - clk
+     - north
+     - Last beat of a histogram
+   * - ``hist_tready``
+     - out
+     - 1
+     - clk
+     - north
+     - Histogram stream ready
+   * - ``echo_tdata``
+     - out
+     - 64
+     - clk
+     - south
+     - Echo beat
+   * - ``echo_tuser``
+     - out
+     - 16
+     - clk
+     - south
+     - Zone index of the echo
+   * - ``echo_tvalid``
+     - out
+     - 1
+     - clk
+     - south
+     - Echo stream valid
+   * - ``echo_tlast``
+     - out
+     - 1
+     - clk
+     - south
+     - Last echo of a zone
+   * - ``echo_tready``
+     - in
+     - 1
+     - clk
+     - south
+     - Echo stream ready
+   * - ``img_in_data``
+     - in
+     - 256
+     - clk
+     - west
+     - Ambient-image bus in
+   * - ``img_in_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - Ambient-image valid in
+   * - ``img_out_data``
+     - out
+     - 256
+     - clk
+     - east
+     - Ambient-image bus out, three cycles later
+   * - ``img_out_valid``
+     - out
+     - 1
+     - clk
+     - east
+     - Ambient-image valid out
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ring_clk
+     - south
+     - Ring beat valid in
+   * - ``ring_in_data``
+     - in
+     - 64
+     - ring_clk
+     - south
+     - Ring beat in
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ring_clk
+     - south
+     - Ring beat valid out
+   * - ``ring_out_data``
+     - out
+     - 64
+     - ring_clk
+     - south
+     - Ring beat out
+   * - ``scan_en``
+     - in
+     - 1
+     - clk
+     - south
+     - Scan shift enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - south
+     - Test mode: resets follow the pins, clock gates open under ``scan_en``
+   * - ``scan_in``
+     - in
+     - 9
+     - clk, ring_clk
+     - south
+     - Scan chain inputs, chain 8 in ``ring_clk``
+   * - ``scan_out``
+     - out
+     - 9
+     - clk, ring_clk
+     - south
+     - Scan chain outputs
+
+Every input is sampled by a register and every output comes from a register, with only
+buffering between pin and register. There are two exceptions, both timed as port paths.
+``echo_tready`` drives the load enable of the echo output register in the same cycle, and
+``hist_tvalid`` and ``hist_tlast`` also reach the ``hist_tready`` register through a few gates,
+so that ready can fall exactly when the next beat is a header and no buffer is free.
+
+Histogram input
+---------------
+
+The input is an AXI4-Stream slave. A beat is taken at a rising edge of ``clk`` at which
+``hist_tvalid`` and ``hist_tready`` are both high. A histogram is exactly 257 beats: a header
+beat and 256 bin beats, with ``hist_tlast`` high on the 257th beat only.
+
+.. list-table:: Header beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - Zone index
+   * - 31:16
+     - Laser shot count (shots)
+   * - 37:32
+     - Template select, 0 to 63
+   * - 63:38
+     - Reserved, must be zero, ignored
+
+Bin beat k (k = 0 to 255) carries bins 4k to 4k+3. Bin 4k+i is in bits 16i+15 to 16i, so the
+lowest bin is in the lowest bits. A bin is an unsigned photon count.
+
+``hist_tready`` comes from a register. It is low:
+
+* while the core is in reset, and from then until the core has received its configuration from
+  the ring node (section Resets);
+* when the next beat is a header and none of the four histogram buffers is free.
+
+At every other time it is high, so a histogram that has started is taken at the full rate of one
+beat per cycle. The input holds four histograms: three can wait while one is processed.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A histogram whose ``hist_tlast`` is not exactly on its 257th beat is dropped. Its buffer is
+released, nothing of it reaches the output and the framing error counter increments by one
+(it saturates at 65,535).
+
+* ``hist_tlast`` high on beat k < 257, the header included: the beat after it is a header.
+* ``hist_tlast`` low on beat 257: beats are then discarded up to and including the next beat
+  with ``hist_tlast`` high, and the beat after that is a header.
+
+Echo output
+-----------
+
+The output is an AXI4-Stream master. A beat is sent at a rising edge of ``clk`` at which
+``echo_tvalid`` and ``echo_tready`` are both high. Once ``echo_tvalid`` is high, it and the beat
+stay unchanged until the beat is taken. ``echo_tready`` may be held low for any time. No echo is
+lost to backpressure, because a histogram is started only when space for four echoes is
+reserved in the echo FIFO.
+
+.. list-table:: Echo beat
+   :header-rows: 1
+
+   * - Signal and bits
+     - Field
+   * - ``echo_tdata[39:0]``
+     - Amplitude: the exact filter sum at the peak bin, zero-extended (35 bits at 8 taps)
+   * - ``echo_tdata[49:40]``
+     - Peak bin, 0 to 1023
+   * - ``echo_tdata[56:50]``
+     - Sub-bin offset, two's complement, in 1/64 bin, -32 to +32
+   * - ``echo_tdata[63:57]``
+     - Zero
+   * - ``echo_tuser[15:0]``
+     - Zone index from the header
+   * - ``echo_tlast``
+     - High on the last echo of the zone
+
+A zone sends zero to four echoes, strongest first, so the order gives the rank. A zone with no
+echo above its threshold sends no beat. Zones leave in the order in which their histograms
+arrived. The distance of an echo is d = c0/2 x (bin + offset/64) x t_bin, with t_bin the
+sensor's bin width, and is computed downstream.
+
+Image bus pass-through
+----------------------
+
+``img_out_data`` and ``img_out_valid`` equal ``img_in_data`` and ``img_in_valid`` three cycles of
+``clk`` earlier. The data of a stage is only loaded when the valid beside it is high, so
+``img_out_data`` holds its last valid value while ``img_out_valid`` is low. The pass-through has
+no reset. Neither reset changes it, and its outputs are defined three cycles after
+``img_in_valid`` is first driven.
+
+Register ring
+-------------
+
+The ring node sits in a daisy chain of nodes clocked by ``ring_clk``. Every beat with
+``ring_in_valid`` high leaves on ``ring_out_data`` one cycle later with ``ring_out_valid`` high.
+A beat addressed to this node (node field equal to ``NODE_ID``) with the done bit clear is
+answered: it leaves with the done bit set, a status and, for a read, the register value. Every
+other beat leaves unchanged. Beats may arrive in consecutive cycles, and each is answered in
+its own cycle, in order, so a read that follows a write to the same register returns the new
+value.
+
+.. list-table:: Ring beat
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - Data: write data, or read data in the answer
+   * - 43:32
+     - Reserved, forwarded unchanged
+   * - 45:44
+     - Status in the answer: 0 done, 1 retry, 2 no such register
+   * - 46
+     - Done: set by the node that answered
+   * - 47
+     - Write (1) or read (0)
+   * - 55:48
+     - Register address
+   * - 63:56
+     - Node number
+
+A write answered with status retry has changed nothing and must be sent again. A write with
+status 2 changes nothing. Reserved register bits read as zero.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - R
+     -
+     - [31:24] 0x48, [23:16] ``TAPS``, [15:8] ``NODE_ID``, [7:0] 0x01
+   * - 0x01
+     - ``GAIN``
+     - RW
+     - 0x10
+     - [7:0] threshold gain, unsigned 4.4 (0x10 is 1.0)
+   * - 0x02
+     - ``OFFSET``
+     - RW
+     - 0
+     - [31:0] threshold offset, unsigned
+   * - 0x04 to 0x07
+     - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA3``
+     - RW
+     - 0
+     - Staged template, 128 bits; ``TEMPLATE_DATA0`` holds bits 31:0
+   * - 0x08
+     - ``TEMPLATE_WRITE``
+     - W
+     -
+     - [5:0] template number: sends the staged template to the core
+   * - 0x09
+     - ``STATUS``
+     - R
+     -
+     - [0] configuration crossing busy, [1] template crossing busy
+   * - 0x0A
+     - ``FRAMING_ERRORS``
+     - R
+     - 0
+     - [15:0] histograms dropped for framing, saturating
+
+Configuration
+~~~~~~~~~~~~~
+
+A write to ``GAIN`` or ``OFFSET`` updates the register and sends the whole configuration (both
+registers) to the core. If the configuration crossing is still busy with an earlier one, the
+write is answered with status retry and the register keeps its value. The crossing stays busy
+from the write until the core has taken the values and the handshake has returned to idle,
+which takes at most 12 cycles of ``ring_clk``.
+
+The core samples gain and offset when it starts a histogram, and the histogram's threshold uses
+those values. A configuration that arrives in mid-histogram therefore applies from the next
+histogram that starts, and never to part of one. Which histogram is the first to use it depends
+on the arrival time: the order between a configuration write and a histogram start is free.
+
+Templates
+~~~~~~~~~
+
+The four ``TEMPLATE_DATA`` registers stage a template. A write to ``TEMPLATE_WRITE`` sends the
+staged 128 bits and the template number to the core, which writes them into the template
+memory as two consecutive words (bits 63:0 at address 2t, bits 127:64 at 2t+1). If the template
+crossing is still busy, the write is answered with status retry and nothing is sent. The
+staging registers can be rewritten at any time, because the crossing holds its own copy.
+
+A histogram reads its template when it starts. A template write and a template read never
+interleave, so every histogram uses either the old or the new template whole. Which one it gets
+when the write races the start is free.
+
+Coefficient k of a template (k = 0 to ``TAPS``-1) is bits W.k+W-1 to W.k of the 128 bits, with
+W = min(16, floor(128/``TAPS``)), unsigned. At 8 taps W is 16.
+
+Error counters
+~~~~~~~~~~~~~~
+
+``FRAMING_ERRORS`` is counted in the core clock and copied to the ring node continuously. A read
+returns a value no older than 2 us.
+
+Resets
+------
+
+Each reset is asynchronous to every clock. Its assertion is taken in by a synchronizer and
+passed through registers, so every register of a domain enters reset at the same edge, and its
+release is synchronous. In test mode (``test_mode`` high) each domain's reset follows its pin.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Event
+     - Core reset (``rst_n``)
+     - Ring reset (``ring_rst_n``)
+   * - Lost
+     - Queued histograms, histograms in process, queued echoes
+     - Staged templates, any beat in the node
+   * - Kept
+     - Template memory, ring registers
+     - Core configuration, template memory, everything in the core
+   * - Ports during reset
+     - ``hist_tready`` and ``echo_tvalid`` low
+     - ``ring_out_valid`` low: nothing is forwarded
+   * - After release
+     - The core asks the ring node for a copy of the configuration. ``hist_tready`` rises only
+       when it has arrived.
+     - The node sends its reset values (gain 1.0, offset 0) to the core.
+   * - Unaffected
+     - Image pass-through, ring node
+     - Image pass-through, core
+
+``hist_tready`` and ``echo_tvalid`` fall at the first ``clk`` edge at which any register behind
+them is in reset, or earlier, so no transfer completes into logic in reset. A template that was
+being written into the template memory when the core reset was asserted is written again whole
+after the release, because the ring node still holds its request. A ring reset during a
+configuration or template crossing leaves the core's values unchanged until the node's next
+transfer.
+
+The core must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring node 3
+of ``ring_clk`` while ``ring_rst_n`` is low.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Template write and template read of a starting histogram
+     - Never interleaved. The histogram uses the old or the new template whole, order free.
+   * - Ring write while its crossing is busy
+     - Answered retry, nothing changed, not lost if resent
+   * - Configuration change while a histogram is in process
+     - Applies from the next histogram start, order against a start free
+   * - Histogram header with no free buffer
+     - ``hist_tready`` low until a buffer is free, nothing dropped
+   * - Echo backpressure
+     - Echoes wait in the FIFO. Histograms wait in the buffers, then ``hist_tready`` falls.
+   * - Two ring beats in consecutive cycles to this node
+     - Answered in order, each in its own cycle
+   * - Core reset while a template is written
+     - The template is written again whole after the reset

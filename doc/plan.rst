@@ -1,0 +1,260 @@
+Vanderhoof-HPU plan
+===================
+
+Vanderhoof-HPU is the pile-up-corrected histogram peak extractor of an automotive flash-lidar SoC.
+It serves a 240 x 256-zone SPAD sensor at 30 frames/s, which is 1.84M histograms/s. The SoC has
+one instance. The block is hardened flat in ASAP7 as one level, ``vanderhoof_hpu``, at a core
+clock of 941 ps (1.0625 GHz), and has five SRAM macros. Its ports, registers and reset behaviour
+are given in the Vanderhoof-HPU interface document. This plan is the specification of the
+function, the pipeline, the floorplan and the clocking.
+
+Function
+--------
+
+A histogram has 1,024 bins of 16-bit photon counts, taken over a number of laser shots (shots).
+The block processes it in five steps:
+
+#. The pile-up corrector divides each bin by the shots that were still live at that bin, which
+   corrects the dead-time loss of a first-photon SPAD pixel.
+#. The matched filter correlates the corrected histogram with a pulse template of ``TAPS``
+   coefficients chosen by the header.
+#. The background estimator sums the filter output and forms a threshold from its mean, a gain
+   and an offset.
+#. The peak search keeps the four strongest local maxima of the filter output.
+#. The finalizer drops the peaks at or below the threshold and refines each of the others with
+   a three-point parabolic interpolation.
+
+The dead-time correction follows the computational pile-up correction of the thesis on SPAD
+direct time-of-flight evaluation under ambient light (sections 2.5.2 Pile-Up and 5.5
+Computational Pile-Up Correction). The correlation filter is the matched filter of the same
+thesis (section 5.2.2 Matched Filter), and the sub-bin interpolation its section 5.1.2
+Interpolation. The bin-to-distance relation is the time-of-flight principle of both references
+(the thesis, section 2.1 Time of Flight Measurement Principle, equation 2.1, and "Modular
+time-of-flight image sensor for light detection and ranging", chapter 3 LiDAR operation and
+modeling).
+
+Formats
+-------
+
+Every result below is bit-exact against the reference model (``model/``). In the formulas,
+c[i] is the count of bin i, i = 0 to 1023, and all divisions are of non-negative integers unless
+a sign is stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Definition
+     - Width
+   * - Earlier counts
+     - S[i] = c[0] + ... + c[i-1], S[0] = 0
+     - 26 bits
+   * - Live shots
+     - D[i] = shots - S[i], signed
+     - 27 bits
+   * - Corrected bin
+     - x[i] = 0 if D[i] <= 0, else 0xFFFF if c[i] >= D[i], else floor(c[i] x 2^16 / D[i])
+     - 16 bits
+   * - Coefficient
+     - h[k], k = 0 to TAPS-1, unsigned, W = min(16, floor(128/TAPS)) bits
+     - W bits
+   * - Filter output
+     - y[n] = sum over k of h[k] x[n+k-C], with C = floor((TAPS-1)/2) and x = 0 outside 0 to 1023
+     - A = 16 + W + ceil(log2 TAPS), 35 at 8 taps
+   * - Background sum
+     - B = y[0] + ... + y[1023]
+     - A + 10 bits
+   * - Threshold
+     - T = floor(B x gain / 2^14) + offset, gain unsigned 4.4 (8 bits), offset 32 bits
+     - A + 5 bits
+   * - Peak
+     - n in 1 to 1022 with y[n] > y[n-1] and y[n] >= y[n+1]
+     -
+   * - Sub-bin offset
+     - o = trunc(32 (y[n+1] - y[n-1]) / (2y[n] - y[n-1] - y[n+1])), clamped to -32 to +32
+     - 7 bits, signed
+
+The mean of the filter output is B/1024, so the threshold is the mean times the gain, truncated
+once, plus the offset. The zero rule of the corrected bin comes before the saturation rule,
+because D[i] <= 0 also satisfies c[i] >= D[i]. For a peak the denominator of o is positive and
+|y[n+1] - y[n-1]| never exceeds it, so the clamp only guards the format. trunc rounds toward zero.
+
+The four strongest peaks are kept, ranked by y[n]. On equal y[n] the earlier bin ranks first. A
+kept peak with y[n] > T becomes an echo, strongest first. The distance of an echo is
+d = c0/2 x (n + o/64) x t_bin, where t_bin is the sensor's bin width.
+
+Sizing
+------
+
+The tap count moves the size most. Trial synthesis at the planned 8 taps sets the figures below,
+and ``TAPS`` is chosen within 6 to 12 to come nearest the estimate of 50,000 placed cells.
+Throughput does not depend on the tap count.
+
+Pipeline
+--------
+
+The datapath runs at two bins a cycle and never stalls inside a histogram. A histogram takes 512
+cycles, and a gap of G = 8 cycles between histograms flushes the filter window, so the
+sustained rate is one histogram per 520 cycles against the required 544. Backpressure acts only
+where a histogram starts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - Input buffer
+     - ``hpu_input``
+     - Takes beats at one a cycle and writes the bins of each histogram into one of four 256 x 64
+       banks (FREE, FILLING, FULL, BUSY), one bin beat per address. The header is kept per bank.
+       A framing error drops the histogram and releases its bank.
+   * - Read sequencer
+     - ``hpu_sequencer``
+     - Starts the oldest FULL bank once four echo FIFO entries can be reserved and the gap since
+       the last pair has passed. It samples gain and offset, reads the template (two words,
+       addresses 2t and 2t+1), then one bank word every two cycles, and sends the bin pairs with
+       first and last tags. It owns the template memory and fits template writes between its
+       own reads. The bank is released after its last read.
+   * - Pile-up corrector
+     - ``hpu_pileup``
+     - Keeps S in a one-cycle loop: S + c0 + c1 on every valid pair, 0 on the last pair, held
+       when no pair is valid. Two division lanes, lane 0 by shots - S and lane 1 by
+       shots - S - c0, each a 16-step restoring division pipelined one step a stage, outside the
+       loop.
+   * - Matched filter
+     - ``hpu_filter``
+     - Two outputs a cycle from 2 x TAPS multipliers and exact adder trees. The coefficients of a
+       histogram are loaded with its first pair and copied per lane. Bins outside the histogram
+       read as zero.
+   * - Background and threshold
+     - ``hpu_background``
+     - Sums the 1,024 filter outputs and computes T at the last pair.
+   * - Peak search
+     - ``hpu_peak``
+     - Finds the local maxima, at most one a cycle, and keeps the four largest with their
+       neighbours in a one-cycle sorted insert. At the last pair it passes the list to the
+       finalizer and clears for the next histogram.
+   * - Finalizer
+     - ``hpu_finalize``
+     - Drops peaks at or below T, computes o in one shared sequential divider, and writes the
+       echoes, strongest first, to the 8-entry echo FIFO. It returns the unused reservations.
+   * - Echo FIFO and port
+     - ``hpu_echo_fifo``
+     - Eight entries and the output register, loaded when ``echo_tvalid`` is low or
+       ``echo_tready`` is high.
+   * - Pass-through
+     - ``hpu_passthrough``
+     - Three register stages for the 256-bit image bus and its valid, without reset. Each data
+       stage is clock-gated by the valid ahead of it.
+   * - Ring node
+     - ``hpu_ring``
+     - The register ring node in ``ring_clk``: forwarding, registers, template staging and the
+       ring side of the crossings.
+   * - Core side of the ring
+     - ``hpu_ring_core``
+     - The core side of the crossings: the configuration, the template write request, the copy
+       request after a core reset and the error counter.
+   * - Resets
+     - ``hpu_reset``
+     - One per domain: synchronizer, timed assertion and the port and core resets.
+
+Wrappers keep the technology apart: ``sram_256x64`` (fakeram_256x64), ``sram_128x64``
+(fakeram7_128x64), ``clock_gate`` (ICGx1_ASAP7_75t_R, test enable on ``scan_en``), ``sync_bit``
+and ``sync_reset``. The kit's fakeram_256x64 model ORs each write into the old word and its
+fakeram7_128x64 model is an empty stub, so the project has its own models of both
+(``tb/macros/``), which sign-off also uses. The fakeram read data is unknown after a cycle with
+``ce_in`` low, so read data is only taken in the cycle after a read.
+
+Unit boundaries
+~~~~~~~~~~~~~~~
+
+Every unit from the sequencer to the finalizer advances every cycle. A pair cycle carries two
+bins; ``first`` marks the first pair of a histogram and ``last`` its last. The histogram's
+context (shots, zone, gain, offset, coefficients) is valid in the cycle of ``first`` and is
+held by each unit that needs it for as long as it needs it. Since the next ``first`` comes at
+least G cycles after a ``last`` at every boundary, a unit may keep its context until then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - Sequencer to pile-up corrector
+     - ``pair_valid``, ``pair_first``, ``pair_last``, ``pair_bins[31:0]`` (bin 2m in 15:0,
+       bin 2m+1 in 31:16), ``pair_shots[15:0]``, ``pair_zone[15:0]``, ``pair_gain[7:0]``,
+       ``pair_offset[31:0]``, ``pair_template[127:0]``
+   * - Pile-up corrector to filter
+     - ``corr_valid``, ``corr_first``, ``corr_last``, ``corr_bins[31:0]``, ``corr_zone``,
+       ``corr_gain``, ``corr_offset``, ``corr_template``
+   * - Filter to background and peak
+     - ``filt_valid``, ``filt_first``, ``filt_last``, ``filt_y0[A-1:0]`` (y[2m]),
+       ``filt_y1[A-1:0]`` (y[2m+1]), ``filt_zone``, ``filt_gain``, ``filt_offset``
+   * - Background to finalizer
+     - ``thr_valid`` (one cycle), ``thr_value[A+4:0]``
+   * - Peak search to finalizer
+     - ``list_valid`` (one cycle), ``list_zone[15:0]``, for each of four ranks r:
+       ``list_hit[r]``, ``list_bin[r][9:0]``, ``list_y[r]``, ``list_left[r]`` (y[n-1]),
+       ``list_right[r]`` (y[n+1]), rank 0 strongest
+   * - Finalizer to echo FIFO
+     - ``echo_push``, ``echo_word[80:0]`` (tdata 64, tuser 16, tlast 1)
+   * - Finalizer and FIFO to sequencer
+     - ``credit_return[2:0]``: reservations freed this cycle (entries that left the FIFO plus
+       the unused reservations of a finished histogram)
+   * - Input buffer to sequencer
+     - ``full_valid``, ``full_bank[1:0]``, ``full_zone``, ``full_shots``, ``full_template[5:0]``
+       (the oldest FULL bank), ``start`` (bank becomes BUSY), ``release`` (bank becomes FREE),
+       ``read_enable``, ``read_bank[1:0]``, ``read_address[7:0]``, ``read_data[63:0]`` (in the
+       cycle after the read)
+   * - Core side of the ring to sequencer
+     - ``config_gain[7:0]``, ``config_offset[31:0]``, ``config_ready``, ``template_request``,
+       ``template_number[5:0]``, ``template_data[127:0]``, ``template_done``
+
+The echo FIFO has eight entries. The sequencer keeps a credit count, starting at eight: a start
+takes four and ``credit_return`` gives them back. An echo beat that leaves the FIFO for the
+output register returns its credit, and a histogram that ends with k echoes returns 4 - k when
+the finalizer is done with it.
+
+Latencies
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+   * - Running sum S, pair to pair
+     - 1
+   * - Image bus, in to out
+     - 3
+   * - Ring beat, in to out
+     - 1 (``ring_clk``)
+
+The other latencies follow from the pipeline and are not fixed by the interface.
+
+Clocks and resets
+-----------------
+
+``clk`` (941 ps) clocks everything but the ring node, and ``ring_clk`` (10 ns) clocks the ring
+node. The two are asynchronous. The configuration and each whole template cross from the ring
+node to the core with a four-phase request and acknowledge. The ring side holds the data in
+registers without reset, loaded only when its request is low and the acknowledge has been seen
+low, so a ring reset never changes data that the core may still be sampling. The core applies a
+configuration only at a histogram start. After a core reset the core raises a copy request,
+and the node answers with a configuration transfer. The framing error count crosses the other
+way in the same kind of handshake, repeated continuously.
+
+Each domain's reset goes through ``sync_reset`` (asynchronous assertion, synchronous release)
+and then through two registers without asynchronous clear, so the assertion is timed too. The
+port reset, which clears ``hist_tready`` and ``echo_tvalid``, comes from the second register.
+Every other register resets synchronously one cycle later, from a third register, so no
+transfer completes into logic in reset and every register enters reset at the same edge. In
+test mode the resets follow the pins.
+
+Test
+----
+
+Full scan with nine chains: eight in ``clk``, balanced, and one in ``ring_clk``. No chain crosses
+a domain or ends on a synchronizer's first stage. Flops are swapped to scan flops after the
+floorplan and stitched by location after the first global placement. Every register bank with
+an enable sits behind a clock gate, whose test enable is ``scan_en``.
