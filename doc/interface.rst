@@ -309,7 +309,10 @@ value.
      - Node number
 
 A write answered with status retry has changed nothing and must be sent again. A write with
-status 2 changes nothing. Reserved register bits read as zero.
+status 2 changes nothing. A write to a read-only register or to an unknown address, and a read
+of ``TEMPLATE_WRITE`` or of an unknown address, are answered with status 2, and a read answered
+so returns data 0. The answer to a write returns the write data unchanged. Reserved register
+bits read as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -389,7 +392,8 @@ Error counters
 ~~~~~~~~~~~~~~
 
 ``FRAMING_ERRORS`` is counted in the core clock and copied to the ring node continuously. A read
-returns a value no older than 2 us.
+returns a value no older than 2 us. After a core reset the count is 0, and the copy resumes 64
+cycles of ``clk`` after the reset ends, so that the ring never samples it while it is reloaded.
 
 Resets
 ------

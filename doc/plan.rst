@@ -120,8 +120,8 @@ where a histogram starts.
      - ``hpu_pileup``
      - Keeps S in a one-cycle loop: S + c0 + c1 on every valid pair, 0 on the last pair, held
        when no pair is valid. Two division lanes, lane 0 by shots - S and lane 1 by
-       shots - S - c0, each a 16-step restoring division pipelined one step a stage, outside the
-       loop.
+       shots - S - c0, each a 16-step restoring division pipelined two steps a stage, outside
+       the loop.
    * - Matched filter
      - ``hpu_filter``
      - Two outputs a cycle from 2 x TAPS multipliers and exact adder trees. The coefficients of a
