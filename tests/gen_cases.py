@@ -1070,6 +1070,84 @@ def case_ring_reset():
     scenes(2)
     uncertain()
     scenes(1)
+
+    # reset values landing next to a start
+    # With every buffer full and the source held at a header, each header is taken when a
+    # bank is released, 520 cycles apart and four cycles ahead of a start. A ring reset
+    # asserted when one header is taken and held for 43 or 44 ring cycles lands the node's
+    # reset values, gain and offset together, 0 to 21 cycles after the start that follows the
+    # next header. The phase of the two clocks moves by 1.36 ns from one trial (two
+    # histograms) to the next, which fills in the steps between ring edges.
+    c.settle()
+    c.echo_ready(READY_HIGH)
+    c.input_gaps(0)
+    reset = (hpu.DEFAULT_GAIN, hpu.DEFAULT_OFFSET)
+    trials = 16
+
+    def peak_values(shots, slot, counts):
+        result = hpu.process(counts, shots, hpu.unpack_template(c.state.templates[slot], TAPS))
+        return result.background, [result.y[n] for n in result.peaks]
+
+    def kept(found, gain, offset):
+        total, values = found
+        return sum(1 for v in values if v > hpu.threshold(total, gain, offset))
+
+    def apart(found, gain, configs):
+        mixed = kept(found, gain, reset[1])
+        return all(kept(found, *config) != mixed for config in configs)
+
+    # each target row sends another echo count under the old gain with the reset offset
+    # than under any whole configuration it may take
+    targets = []
+    configs = []
+    while len(configs) <= trials:
+        k = len(configs)
+        if k < trials:
+            slot = rng.choice((20, 22))
+            shots, counts = scene(rng, echoes=rng.randint(2, 5))
+            found = peak_values(shots, slot, counts)
+        for _ in range(3000):
+            gain, offset = rng.randrange(0x100), int(10 ** rng.uniform(5, 9))
+            if k > 0:
+                before = configs[-1]
+                if not apart(targets[-1][3], before[0],
+                             [before, reset, (reset[0], offset), (gain, offset)]):
+                    continue
+            if k < trials:
+                if not apart(found, gain, [(gain, offset), reset]):
+                    continue
+                targets.append((shots, slot, counts, found))
+            configs.append((gain, offset))
+            break
+
+    c.configure(*configs[0])
+    first = len(c.rows)
+    scenes(3)
+    loaded = c.state
+    groups = []
+    for k, (shots, slot, counts, _) in enumerate(targets):
+        before, after = configs[k], configs[k + 1]
+        states = [loaded.with_config(*before), loaded.with_config(*reset),
+                  loaded.with_config(reset[0], after[1]), loaded.with_config(*after)]
+        groups.append(c.new_group())
+        c.add_histogram(shots, slot, counts, group=groups[-1], states=states)
+        c.add_scene(rng.choice((20, 22)), echoes=rng.randint(3, 5), group=groups[-1],
+                    states=states)
+    c.state = loaded.with_config(*configs[-1])
+    scenes(3)
+
+    # the offset goes first, so that the reset state is the only one with offset 0
+    for k, group in enumerate(groups):
+        c.wait_header(first + 5 + 2 * k)
+        c.ring_reset(True)
+        c.wait_ring(42 + k % 2)
+        c.ring_reset(False, group, 1)
+        c.wait_ring(8)
+        c.poll(1, group, 1, limit=40)
+        c.write(hpu.REG_OFFSET, configs[k + 1][1], group, 2)
+        c.poll(1, group, 2, limit=12)
+        c.write(hpu.REG_GAIN, configs[k + 1][0], group, 3)
+        c.poll(1, group, 3, limit=12)
     c.finish()
     return c
 
