@@ -1,0 +1,61 @@
+source flow/load.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_verilog build/synth/$design.v
+link_design $design
+source flow/read_constraints.tcl
+
+# outline
+# The core is sized for the netlist after the scan swap, so every DFFHQN counts at the area of
+# its SDFH twin. Macros count at their LEF outline.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} [$master getName] -> drive flavour]} {
+        set master [$db findMaster SDFHx${drive}_$flavour]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+set site [[lindex [$db getLibs] 0] findSite asap7sc7p5t]
+set row_height [expr {double([$site getHeight]) / $micron}]
+set site_width [expr {double([$site getWidth]) / $micron}]
+set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+puts [format "outline: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+    $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+    -core_area [list $core_margin $core_margin [expr {$core_width + $core_margin}] [expr {$core_height + $core_margin}]]
+source $platform/openRoad/make_tracks.tcl
+
+source flow/macros.tcl
+source flow/pins.tcl
+source flow/scan_swap.tcl
+
+# taps
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/power_grid.tcl
+
+write_db $results/1_floorplan.odb
+write_def $results/1_floorplan.def

@@ -1,0 +1,31 @@
+set design vanderhoof_hpu
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results build/flow
+set mode func
+set asynchronous_inputs {rst_n ring_rst_n}
+
+# floorplan
+set utilization 0.54
+set aspect_ratio 2.0
+set core_margin 2.16
+set macro_halo 2.0
+set pin_channel 8.0
+
+# pins
+set bus_pitch 0.064
+set bus_layers {M4 M6}
+set edge_pitch 0.192
+set edge_layer M5
+
+# taps and grid
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# placement
+set place_density 0.62
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set core_chains 8
+set ring_chains 1

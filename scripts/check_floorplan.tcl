@@ -1,0 +1,406 @@
+source flow/settings.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set failures {}
+
+proc fail {text} {
+    lappend ::failures $text
+}
+
+proc microns {value} {
+    expr {double($value) / $::micron}
+}
+
+proc box_of {shape} {
+    list [microns [$shape xMin]] [microns [$shape yMin]] [microns [$shape xMax]] [microns [$shape yMax]]
+}
+
+lassign [box_of [$block getCoreArea]] core_west core_south core_east core_north
+set die_east [microns [[$block getDieArea] xMax]]
+set die_north [microns [[$block getDieArea] yMax]]
+
+# instances
+set macros {}
+set cells {}
+set placed 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macros $inst
+    } elseif {![string match TAPCELL* [$master getName]]} {
+        lappend cells $inst
+        if {[$inst isPlaced]} {
+            incr placed
+        }
+    }
+}
+
+# utilization, judged on the floorplan before any cell is placed
+set core_area [expr {($core_east - $core_west) * ($core_north - $core_south)}]
+if {$placed == 0} {
+    set used 0.0
+    foreach inst [concat $macros $cells] {
+        set master [$inst getMaster]
+        set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set share [expr {$used / $core_area}]
+    puts [format "utilization: %.3f of %.2f um2" $share $core_area]
+    if {abs($share - $utilization) > 0.01} {
+        fail [format "utilization %.3f, not %.2f" $share $utilization]
+    }
+}
+
+# outline
+set ratio [expr {($core_east - $core_west) / ($core_north - $core_south)}]
+if {abs($ratio - $aspect_ratio) > 0.05} {
+    fail [format "core is %.2f times as wide as it is tall, not %.1f" $ratio $aspect_ratio]
+}
+
+# macros: orientation, top edges flush with the core, pin edges towards a channel
+set boxes {}
+foreach inst $macros {
+    dict set boxes [$inst getName] [box_of [$inst getBBox]]
+}
+foreach inst $macros {
+    set name [$inst getName]
+    lassign [dict get $boxes $name] west south east north
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MY}} {
+        fail "$name is $orientation, not R0 or MY"
+        continue
+    }
+    if {$west < $core_west || $east > $core_east || $south < $core_south || $north > $core_north} {
+        fail "$name lies outside the core"
+    }
+    if {abs($north - $core_north) > 0.01} {
+        fail "$name ends [format %.2f [expr {$core_north - $north}]] um below the top of the core"
+    }
+    # free width in front of the pin edge, to the next macro or the core edge
+    set room [expr {$orientation eq "R0" ? $west - $core_west : $core_east - $east}]
+    dict for {other box} $boxes {
+        lassign $box other_west other_south other_east other_north
+        if {$other eq $name || $other_north <= $south || $other_south >= $north} {
+            continue
+        }
+        if {$other_west < $east && $other_east > $west} {
+            fail "$name overlaps $other"
+        } elseif {$orientation eq "R0" && $other_east <= $west} {
+            set room [expr {min($room, $west - $other_east)}]
+        } elseif {$orientation eq "MY" && $other_west >= $east} {
+            set room [expr {min($room, $other_west - $east)}]
+        }
+    }
+    if {$room < $pin_channel - 0.5} {
+        fail [format "%s faces its pins into %.2f um, less than the %.1f um channel" $name $room $pin_channel]
+    }
+}
+
+# keep-outs: no row, and no placed cell, within the halo of a macro
+proc near_macro {box} {
+    lassign $box west south east north
+    dict for {name macro} $::boxes {
+        lassign $macro macro_west macro_south macro_east macro_north
+        if {$west < $macro_east + $::macro_halo - 0.01 && $east > $macro_west - $::macro_halo + 0.01
+                && $south < $macro_north + $::macro_halo - 0.01 && $north > $macro_south - $::macro_halo + 0.01} {
+            return $name
+        }
+    }
+    return ""
+}
+foreach row [$block getRows] {
+    set macro [near_macro [box_of [$row getBBox]]]
+    if {$macro ne ""} {
+        fail "row [$row getName] runs within the halo of $macro"
+    }
+}
+foreach inst $cells {
+    if {[$inst isPlaced] && [set macro [near_macro [box_of [$inst getBBox]]]] ne ""} {
+        fail "[$inst getName] is placed within the halo of $macro"
+    }
+}
+
+# pins: sides and layers
+proc pin_of {port} {
+    set term [$::block findBTerm $port]
+    if {$term eq "NULL" || ![llength [$term getBPins]]} {
+        return {}
+    }
+    set shape [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+    list [[$shape getTechLayer] getName] {*}[box_of $shape]
+}
+proc side_of {port} {
+    lassign [pin_of $port] layer west south east north
+    if {$layer eq ""} { return none }
+    if {$west <= 0.001} { return west }
+    if {$east >= $::die_east - 0.001} { return east }
+    if {$south <= 0.001} { return south }
+    if {$north >= $::die_north - 0.001} { return north }
+    return inside
+}
+set sides {
+    hist_* north
+    echo_* south  ring_* south  clk south  rst_n south  test_mode south  scan_* south
+    img_in_* west  img_out_* east
+}
+foreach term [$block getBTerms] {
+    set port [$term getName]
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach {pattern side} $sides {
+        if {[string match $pattern $port]} {
+            if {[set actual [side_of $port]] ne $side} {
+                fail "$port is on the $actual side, not $side"
+            }
+            break
+        }
+    }
+    set layer [lindex [pin_of $port] 0]
+    if {$layer ne "" && [[[$block getTech] findLayer $layer] getRoutingLevel] > 7} {
+        fail "$port is on $layer, above M7"
+    }
+}
+
+# image bus: in and out at equal heights, bit 0 south, neighbours on alternating layers
+set bus_bits [llength [lsearch -all -glob [lmap term [$block getBTerms] { $term getName }] {img_in_data\[*}]]
+set previous -1.0
+for {set index 0} {$index <= $bus_bits} {incr index} {
+    if {$index < $bus_bits} {
+        set in "img_in_data\[$index\]"
+        set out "img_out_data\[$index\]"
+    } else {
+        set in img_in_valid
+        set out img_out_valid
+    }
+    lassign [pin_of $in] in_layer in_west in_south in_east in_north
+    lassign [pin_of $out] out_layer out_west out_south out_east out_north
+    if {$in_layer eq "" || $out_layer eq ""} {
+        fail "$in or $out has no pin"
+        break
+    }
+    set height [expr {($in_south + $in_north) / 2}]
+    if {abs($height - ($out_south + $out_north) / 2) > 0.001 || $in_layer ne $out_layer} {
+        fail "$in and $out are not at the same height on the same layer"
+    }
+    if {$height <= $previous} {
+        fail "$in is not north of the bit before it"
+    }
+    set layer [lindex $bus_layers [expr {$index % 2}]]
+    if {$in_layer ne $layer} {
+        fail "$in is on $in_layer, not $layer"
+    }
+    set previous $height
+}
+
+# supply pins on M9
+foreach net {VDD VSS} {
+    set term [$block findBTerm $net]
+    set layers {}
+    if {$term ne "NULL"} {
+        foreach pin [$term getBPins] {
+            foreach shape [$pin getBoxes] {
+                lappend layers [[$shape getTechLayer] getName]
+            }
+        }
+    }
+    if {[lsort -unique $layers] ne "M9"} {
+        fail "$net has pins on [expr {[llength $layers] ? [lsort -unique $layers] : {no layer}}], not M9"
+    }
+}
+
+# routing layers: signals on M1 to M7, by the flow's settings and by any wire already drawn
+set top_signal [lindex [split $signal_layers -] end]
+if {[[[$block getTech] findLayer $top_signal] getRoutingLevel] > 7} {
+    fail "the flow routes signals up to $top_signal"
+}
+set channel [open $::env(DEF)]
+set text [read $channel]
+close $channel
+set first [string first "\nNETS " $text]
+set signal_nets [string range $text $first [string first "\nEND NETS" $text $first]]
+foreach layer [lsort -unique [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M\d+} $signal_nets]] {
+    set name [lindex $layer 1]
+    if {[[[$block getTech] findLayer $name] getRoutingLevel] > 7} {
+        fail "signal wires run on $name"
+    }
+}
+
+# scan chains, once the cells are placed
+# loads_through_buffers gives the pins and ports that a net reaches through buffers and inverters
+proc loads_through_buffers {net} {
+    set pins {}
+    set ports {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } else {
+                lappend pins $iterm
+            }
+        }
+        foreach term [$net getBTerms] {
+            lappend ports [$term getName]
+        }
+    }
+    list $pins $ports
+}
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+proc clock_of {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set source [driver_of $net]
+        if {$source eq "NULL"} {
+            return ""
+        }
+        set cell [$source getInst]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        if {[$cell findITerm $input] eq "NULL"} {
+            return ""
+        }
+        set net [[$cell findITerm $input] getNet]
+    }
+    return ""
+}
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    while {$net ne "NULL" && [set source [driver_of $net]] ne "NULL"} {
+        set sender [$source getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$sender getMaster] getName]]} {
+            set net [[$sender findITerm A] getNet]
+        } elseif {[$sender findITerm CLK] ne "NULL"} {
+            return [expr {[clock_of $sender] ne [clock_of $inst]}]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
+if {$placed} {
+    set chain_count [expr {$core_chains + $ring_chains}]
+    set lengths {}
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set term [$block findBTerm "scan_in\[$chain\]"]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+            fail "scan_in\[$chain\] is missing"
+            continue
+        }
+        set net [$term getNet]
+        set flops {}
+        while 1 {
+            lassign [loads_through_buffers $net] pins ports
+            set next {}
+            foreach pin $pins {
+                if {[[$pin getMTerm] getName] eq "SI"} {
+                    lappend next [$pin getInst]
+                }
+            }
+            if {[llength $next] != 1 || [llength $flops] > [llength $cells]} {
+                break
+            }
+            set inst [lindex $next 0]
+            lappend flops $inst
+            set net [[$inst findITerm QN] getNet]
+        }
+        set end [lsearch -all -inline -glob $ports scan_out*]
+        if {[llength $end] != 1 || [lindex $end 0] ne "scan_out\[$chain\]"} {
+            fail "chain $chain ends at [expr {[llength $end] ? [join $end] : "no scan output"}] after [llength $flops] flops"
+            continue
+        }
+        set clocks [lsort -unique [lmap inst $flops { clock_of $inst }]]
+        set expected [expr {$chain < $core_chains ? "clk" : "ring_clk"}]
+        if {$clocks ne $expected} {
+            fail "chain $chain runs on $clocks, not $expected alone"
+        }
+        if {[first_stage [lindex $flops end]]} {
+            fail "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+        }
+        lappend lengths [llength $flops]
+        puts "chain $chain: [llength $flops] flops on $clocks"
+    }
+    set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
+    if {[llength $core_lengths] == $core_chains
+            && [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+        fail "the clk chains are not balanced: $core_lengths"
+    }
+
+    # every scan flop is on a chain
+    set scan_flops 0
+    foreach inst $cells {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            incr scan_flops
+        }
+    }
+    if {[tcl::mathop::+ 0 {*}$lengths] != $scan_flops} {
+        fail "the chains hold [tcl::mathop::+ 0 {*}$lengths] of $scan_flops scan flops"
+    }
+
+    # scan_en reaches the scan and clock-gate enables through a tree of buffers
+    set widest 0
+    set nets [list [[$block findBTerm scan_en] getNet]]
+    if {[llength [[lindex $nets 0] getITerms]] != 1} {
+        fail "scan_en drives [llength [[lindex $nets 0] getITerms]] pins, not one buffer"
+    }
+    set reached 0
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        set widest [expr {max($widest, [llength [$net getITerms]] - 1)}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal]} {
+                        lappend nets [$out getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "SE"} {
+                incr reached
+            }
+        }
+    }
+    if {$widest > 64} {
+        fail "a net of the scan_en tree drives $widest pins"
+    }
+    puts "scan_en: $reached enables, at most $widest on one net"
+}
+
+if {[llength $failures]} {
+    puts "check_floorplan: [llength $failures] faults"
+    foreach failure $failures {
+        puts "  $failure"
+    }
+    exit 1
+}
+puts "check_floorplan: pass"
