@@ -1,0 +1,149 @@
+DESIGN = vanderhoof_hpu
+PLATFORM = $(FLOW_HOME)/platforms/asap7
+RTL = $(sort $(wildcard rtl/*.v))
+LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
+    $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+    $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+
+include tools/tools.mk
+
+OPENROAD = openroad -exit -no_splash -threads 8
+SIGNOFF = signoff run signoff/$(DESIGN).toml
+
+SYNTH = build/synth
+FLOW = build/flow
+STAMPS = build/stamps
+COMMON = flow/settings.tcl flow/load.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
+
+.PHONY: all ci bench ci-flow synth floorplan place checks equivalence early check-floorplan \
+    check-floorplan-case signoff cts route finish clean FORCE
+.DELETE_ON_ERROR:
+
+all: place
+
+# content stamps
+# A stamp holds the hash of a stage's inputs and command line, and is rewritten only when that
+# hash changes. Stages depend on their stamps alone, so they rerun on changed content, not on
+# touched files.
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
+    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# synthesis
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(RTL) tools/synth.tcl $(wildcard constraints/*.sdc),$(SYNTHESIS))
+
+$(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH)
+	$(SYNTHESIS) $(SYNTH) $(RTL) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(SYNTH)/synth.log
+
+synth: $(SYNTH)/$(DESIGN).v
+
+# layout stages
+# run_stage STAGE SCRIPT [SETTINGS] runs one Tcl stage of the flow, with its log beside its database
+run_stage = @mkdir -p $(FLOW); $(3) $(LAYOUT) $(FLOW)/$(1).log $(2) > /dev/null || { tail -20 $(FLOW)/$(1).log; exit 1; }
+
+$(STAMPS)/floorplan: $(SYNTH)/$(DESIGN).v FORCE
+	$(call stamp,$(SYNTH)/$(DESIGN).v $(COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+	    flow/scan_swap.tcl flow/power_grid.tcl,$(LAYOUT))
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan
+	$(call run_stage,1_floorplan,flow/floorplan.tcl)
+
+$(STAMPS)/scan: $(FLOW)/1_floorplan.odb FORCE
+	$(call stamp,$(FLOW)/1_floorplan.odb $(COMMON) flow/scan_chains.tcl flow/scan_stitch.tcl,$(LAYOUT))
+$(FLOW)/2_1_scan.odb: $(STAMPS)/scan
+	$(call run_stage,2_1_scan,flow/scan_chains.tcl)
+
+$(STAMPS)/global: $(FLOW)/2_1_scan.odb FORCE
+	$(call stamp,$(FLOW)/2_1_scan.odb $(COMMON) flow/global_place.tcl,$(LAYOUT))
+$(FLOW)/2_2_global.odb: $(STAMPS)/global
+	$(call run_stage,2_2_global,flow/global_place.tcl)
+
+$(STAMPS)/resize: $(FLOW)/2_2_global.odb FORCE
+	$(call stamp,$(FLOW)/2_2_global.odb $(COMMON) flow/resize.tcl,$(LAYOUT))
+$(FLOW)/2_3_resize.odb: $(STAMPS)/resize
+	$(call run_stage,2_3_resize,flow/resize.tcl)
+
+$(STAMPS)/place: $(FLOW)/2_3_resize.odb FORCE
+	$(call stamp,$(FLOW)/2_3_resize.odb $(COMMON) flow/detail_place.tcl,$(LAYOUT))
+$(FLOW)/2_place.odb: $(STAMPS)/place
+	$(call run_stage,2_place,flow/detail_place.tcl)
+	@grep -E "^(worst slack|tns)" $(FLOW)/2_place.log
+
+floorplan: $(FLOW)/1_floorplan.odb
+place: $(FLOW)/2_place.odb
+
+# constraint checks on the placed design, one mode at a time
+$(STAMPS)/checks: $(FLOW)/2_place.odb FORCE
+	$(call stamp,$(FLOW)/2_place.odb $(COMMON) flow/check_constraints.tcl,$(LAYOUT))
+$(FLOW)/checks.done: $(STAMPS)/checks
+	$(call run_stage,check_func,flow/check_constraints.tcl,MODE=func)
+	$(call run_stage,check_shift,flow/check_constraints.tcl,MODE=shift)
+	@touch $@
+
+checks: $(FLOW)/checks.done
+ci-flow: place checks
+
+# equivalence of the placed netlist with the RTL
+# The proof runs in two steps, the RTL against the synthesized netlist with the hints of
+# synthesis, then that netlist against the placed one, register by register. The checker refuses
+# inputs reached through a link and inputs in its working folder, so each step runs in the real
+# build folder with its inputs one level down.
+EQUIVALENCE_DIR = build/equivalence
+prove = cd $$(realpath $(EQUIVALENCE_DIR)/$(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
+    || { tail -3 run.log; exit 1; }; tail -1 run.log | cut -c1-160
+
+$(STAMPS)/equivalence: $(FLOW)/2_place.odb FORCE
+	$(call stamp,$(RTL) $(SYNTH)/$(DESIGN).v $(FLOW)/2_place.odb flow/functional_netlist.tcl \
+	    $(EQUIVALENCE_JOBS),$(REFERENCE) $(EQUIVALENCE))
+$(EQUIVALENCE_DIR)/pass: $(STAMPS)/equivalence
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/synthesis/inputs $(EQUIVALENCE_DIR)/layout/inputs
+	$(REFERENCE) -o $(EQUIVALENCE_DIR)/synthesis/inputs/reference.v $(RTL) > $(EQUIVALENCE_DIR)/reference.log 2>&1
+	cp -r $(SYNTH)/hints $(EQUIVALENCE_DIR)/synthesis/inputs/hints
+	$(call run_stage,functional_synthesis,flow/functional_netlist.tcl,\
+	    NETLIST=$(SYNTH)/$(DESIGN).v FUNCTIONAL=$(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v)
+	$(call run_stage,functional_place,flow/functional_netlist.tcl,\
+	    NETLIST=$(FLOW)/2_place.odb FUNCTIONAL=$(EQUIVALENCE_DIR)/layout/inputs/placed.v)
+	cp $(EQUIVALENCE_DIR)/synthesis/inputs/synthesized.v $(EQUIVALENCE_DIR)/layout/inputs/
+	@for job in $(EQUIVALENCE_JOBS); do \
+	    step=$$(basename $$job .yaml | sed 's/.*_//'); \
+	    sed "s|LIBERTY|$(foreach library,$(LIBERTY),'$(library)',)|; s|,\]|]|" $$job > $(EQUIVALENCE_DIR)/$$step/job.yaml; \
+	done
+	$(call prove,synthesis)
+	$(call prove,layout)
+	@touch $@
+
+equivalence: $(EQUIVALENCE_DIR)/pass
+
+# sign-off of constraints and taps on the placed design
+early: $(FLOW)/2_place.odb
+	$(SIGNOFF) --early $(FLOW)/2_place.def --out build/signoff/early
+
+# floorplan and scan targets, on the floorplan and on the placed design
+check-floorplan: $(FLOW)/2_place.odb
+	DEF=$(FLOW)/1_floorplan.def $(OPENROAD) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	    || { tail -20 $(FLOW)/check_floorplan.log; exit 1; }
+	DEF=$(FLOW)/2_place.def $(OPENROAD) -log $(FLOW)/check_placement.log scripts/check_floorplan.tcl > /dev/null \
+	    || { tail -20 $(FLOW)/check_placement.log; exit 1; }
+	@tail -1 $(FLOW)/check_placement.log
+
+# the same check on a hand-written floorplan that breaks its rules must fail
+check-floorplan-case:
+	! DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+
+signoff: finish
+	$(SIGNOFF)
+
+# later stages: clock tree, routing, fill and GDS merge, ECO and leakage recovery
+cts route finish:
+	@echo "make $@: this stage is not written yet" >&2; exit 1
+
+# testbench on the RTL, with coverage and mutants
+bench:
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+
+ci: bench ci-flow equivalence early check-floorplan check-floorplan-case
+
+clean:
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) build/signoff
