@@ -86,9 +86,40 @@ d = c0/2 x (n + o/64) x t_bin, where t_bin is the sensor's bin width.
 Sizing
 ------
 
-The tap count moves the size most. Trial synthesis at the planned 8 taps sets the figures below,
-and ``TAPS`` is chosen within 6 to 12 to come nearest the estimate of 50,000 placed cells.
-Throughput does not depend on the tap count.
+The tap count moves the size most, and ``TAPS`` may lie between 6 and 12. Throughput does not
+depend on it. Trial synthesis of the matched filter alone at the slow corner gave these counts,
+with registers kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Coefficient bits W
+     - Filter cells
+     - Filter registers
+   * - 6
+     - 16
+     - 10,304
+     - 1,176
+   * - 8
+     - 16
+     - 13,419
+     - 1,448
+   * - 10
+     - 12
+     - 13,160
+     - 1,553
+   * - 12
+     - 10
+     - 13,403
+     - 1,617
+
+Beyond 8 taps the coefficients narrow as the taps grow (128 template bits are shared among
+them), so the filter stops growing. The whole design at 8 taps synthesizes to 28,397 cells with
+6,729 registers, and places as 30,568 standard cells (run 001). No tap count in the allowed
+range comes near the estimate of 50,000 placed cells, because the 8-tap filter is already the
+largest. ``TAPS`` therefore stays at the planned 8, and the design is neither padded
+nor cut to meet the estimate.
 
 Pipeline
 --------
@@ -231,6 +262,42 @@ Latencies
      - 1 (``ring_clk``)
 
 The other latencies follow from the pipeline and are not fixed by the interface.
+
+Floorplan
+---------
+
+The outline is derived from the synthesized netlist. Every flop counts at the area of its scan
+twin, the macros at their LEF outlines (four 16.72 x 42.0 um banks and one 16.72 x 21.6 um
+template store, 3,170 um2), and the core is sized so that cells and macros fill 54% of it at a
+width of twice its height. At 8 taps this gives a core of 172.91 x 86.40 um (320 rows) inside a
+die of 177.23 x 90.72 um, with a margin of 2.16 um (run 001).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North band, y 46.6 to 88.6 um
+     - The SRAM row along the top edge of the core, packed to the west: bank 0 (MY), an 8 um pin
+       channel, bank 1 (R0), the 14.9 um channel under the histogram pins, bank 2 (MY), an 8 um
+       channel, bank 3 (R0) and the template store (MY). Facing pairs of macros share one pin
+       channel. East of the row lie the bank read mux, the sequencer and the pile-up corrector.
+   * - Bus band, y 28.1 to 44.6 um
+     - 257 pins on each of the west and east edges at the same heights, bit 0 south, 64 nm apart
+       and alternating between M4 and M6, so each layer holds its pins two tracks apart. The M6
+       straps stop at the band, whose rails are fed from the M5 straps.
+   * - South band, y 2.2 to 28.1 um
+     - The filter, background, peak search, finalizer and echo FIFO. The echo pins sit at the
+       south-west corner, the ring pins at the south-east corner and the clock, reset and test
+       pins around ``clk`` at mid-south.
+
+The placer spreads the logic so that the standard-cell density is 40% in the north band, 52% in
+the bus band and 40% in the south band (run 001, ``scripts/band_density.py``).
+
+The power grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps outside the bus band, M7
+straps only where vias to M8 land, and M8 and M9 straps every 10.8 um, with the ``VDD`` and
+``VSS`` pins on M9. M5 straps every 2.7 um cross the SRAMs' M4 supply pins. Signals route on M1
+to M7.
 
 Clocks and resets
 -----------------
