@@ -279,7 +279,7 @@ die of 177.23 x 90.72 um, with a margin of 2.16 um (run 001).
      - Contents
    * - North band, y 46.6 to 88.6 um
      - The SRAM row along the top edge of the core, packed to the west: bank 0 (MY), an 8 um pin
-       channel, bank 1 (R0), the 14.9 um channel under the histogram pins, bank 2 (MY), an 8 um
+       channel, bank 1 (R0), the 16.9 um channel under the histogram pins, bank 2 (MY), an 8 um
        channel, bank 3 (R0) and the template store (MY). Facing pairs of macros share one pin
        channel. East of the row lie the bank read mux, the sequencer and the pile-up corrector.
    * - Bus band, y 28.1 to 44.6 um
