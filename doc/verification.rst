@@ -1,0 +1,141 @@
+Verification
+============
+
+The design is verified against the reference model (``model/hpu_model.py``), which implements
+every format of the plan bit-exactly. ``tests/gen_cases.py`` writes the vectors of each run into
+``tests/cases/`` from the model, and the top-level testbench (``tb/hpu_tb.sv``) reads them,
+drives the ports and compares every echo, ring answer and image beat. The testbench was written
+from the plan and the interface document alone.
+
+Testbench runs
+--------------
+
+Each run ends in ``BENCH PASS`` or ``BENCH FAIL``. All ten take under one second of simulation
+together at RTL, and the sign-off command also runs them on the synthesized and final netlists
+from random start states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Back-to-back histograms at the full input rate, every echo against the model, and the
+       sustained cycles per histogram (520, against 544)
+   * - ``core_reset``
+     - A core reset alone in mid-traffic: no handshake during reset, the pass-through and the
+       ring unaffected, a header in the first cycle after the release, a template write racing
+       the reset written whole
+   * - ``ring_reset``
+     - A ring reset alone in mid-traffic: the core keeps its configuration, nothing is forwarded
+       during the reset, the reset values reach the core, and sixteen trials in which those
+       values land 0 to 21 cycles after a histogram start
+   * - ``backpressure``
+     - ``echo_tready`` low for several histogram periods, then random, with AXI4-Stream
+       assertions on both streams
+   * - ``framing``
+     - Early and missing ``hist_tlast``, resynchronization, and the error count read over the
+       ring
+   * - ``extremes``
+     - Shots 0 and 1, counts above the shots, exhausted shots, all-zero and saturated bins under
+       a full-scale template, equal peaks, peaks at bins 1 and 1022, gain 0, the largest
+       offset, peaks at the threshold and one LSB above, offsets of +32 and -31
+   * - ``templates``
+     - Template writes racing histogram starts: every histogram uses the old or the new
+       template whole
+   * - ``ring``
+     - Back-to-back ring accesses, retry while busy, unknown addresses, foreign beats, and
+       configuration changes under load
+   * - ``random``, seeds 1 and 2
+     - Random backpressure, input gaps and configurations
+
+Where a configuration or template write races a histogram start, the testbench accepts every
+outcome that the interface allows, but only a whole one, and never a return from new to old.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures line and branch coverage of the RTL over the ten runs and draws
+mutants from it. CI runs both on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Lines
+     - 99.8%
+   * - Branches
+     - 98.7%
+   * - Mutants over all modules
+     - 30 of 30 caught
+   * - Mutants in control logic
+     - 19 of 20 caught
+
+These figures come from the full sign-off run in ``runs/`` (see the README). Two survivors
+were examined:
+
+* ``hpu_peak``, the held zone loaded on ``filt_valid && filt_first`` with ``filt_valid`` stuck
+  at 1. The filter forms ``filt_first`` from ``corr_valid && corr_first`` in a shift register
+  of the same depth and reset as ``filt_valid``, so the two terms are always equal and no
+  output can differ. The sign-off command proved this mutant equivalent in a later run.
+* ``hpu_ring_core``, the core reset of the template request lost. Its only visible effect is
+  the time at which the template crossing returns to idle after a core reset that lands
+  between ``template_done`` and the ring node's first sample of the acknowledge. The template
+  memory, the histograms and the echoes are identical, and the interface sets no time limit on
+  a template crossing, so no check taken from the specification separates it. It stays a
+  survivor.
+
+A third survivor of the first run, the sequencer's offset sampled later than its gain, is now
+caught by the ``ring_reset`` run.
+
+Unit benches
+------------
+
+``tests/unit/`` holds a short self-checking bench for each unit, with its own reference from
+the plan's formulas. They were used while the units were written and each was seen to catch
+planted faults in its unit. They are not part of CI.
+
+Own checks
+----------
+
+The checks that the sign-off command does not make are in ``scripts/`` with make targets in
+``scripts/checks.mk``. Each was seen to fail on a bad input of its own in ``tests/cases/``
+(``make NAME-case``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+   * - ``scan-shift``
+     - Shifts patterns through all nine chains of a netlist in four-state simulation and checks
+       them at every ``scan_out``, with the inversions that the chain order gives
+   * - ``reset-x``
+     - Four-state simulation from an unknown start: no control output is unknown after either
+       reset, alone or together
+   * - ``check-utilization``
+     - Cells and macros over the core area
+   * - ``check-vt``, ``report-vt``
+     - Share of placed standard cells by threshold voltage, against SLVT at most 28% and RVT at
+       least 30%
+   * - ``check-skew``
+     - Clock latency and skew over every register and SRAM clock pin, and the port registers'
+       distance from the mean arrival
+   * - ``report-leakage``
+     - Leakage at TT and the threshold-voltage shares
+   * - ``check-floorplan``
+     - Utilization, keep-outs, pin sides, bus heights, macro orientation, chains and layers
+
+Known gaps
+----------
+
+* An offset of -32 cannot occur, because a peak needs y[n] > y[n-1], which bounds the offset
+  to -31. The clamp at -32 is reached only in the finalizer's unit bench.
+* ``FRAMING_ERRORS`` never reaches its saturation at 65,535 in the top-level runs. The unit
+  bench of the ring node saturates it.
+* The data field of a write's answer is checked only in the unit bench of the ring node.
+* The template crossing has no time limit in the interface, so the testbench only stops
+  waiting after 400 ring cycles.
+* The image bus valid is driven 6% of the time in the workload, which sets the pass-through's
+  share of the power figure.

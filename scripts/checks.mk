@@ -1,0 +1,101 @@
+CHECKS = build/checks
+NETLIST ?= build/flow/2_place.v
+CHECK_DEF ?= build/flow/2_place.def
+SKEW_DEF ?= build/flow/3_cts.def
+
+.PHONY: scan-shift scan-shift-case reset-x reset-x-case check-utilization check-utilization-case \
+    check-vt check-vt-case report-vt check-skew check-skew-case report-leakage report-leakage-case
+
+# cell models
+# The platform models only the RVT cells, so the LVT and SLVT cells get renamed copies.
+CELL_MODELS = $(foreach flavour,R L SL,$(CHECKS)/cells/asap7_$(flavour).v)
+MACRO_MODELS = tb/macros/fakeram_256x64.v tb/macros/fakeram7_128x64.v
+
+$(CELL_MODELS) &: scripts/cell_models.py
+	python3 scripts/cell_models.py $(PLATFORM)/verilog/stdcell $(CHECKS)/cells
+
+# scan shift through every chain
+SCAN_SHIFT = $(CHECKS)/scan_shift
+
+scan-shift: $(CELL_MODELS) $(NETLIST)
+	@mkdir -p $(SCAN_SHIFT)
+	python3 scripts/scan_chains.py $(NETLIST) --report $(SCAN_SHIFT)/chains.txt \
+	    --package $(SCAN_SHIFT)/scan_chains.sv
+	timeout 1200 $(SIMULATE_NETLIST) scan_shift_tb $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST) \
+	    $(SCAN_SHIFT)/scan_chains.sv tb/scan_shift_tb.sv > $(SCAN_SHIFT)/run.log 2>&1 \
+	    || { tail -20 $(SCAN_SHIFT)/run.log; exit 1; }
+	@grep -E "^chain [0-9]+:" $(SCAN_SHIFT)/run.log
+	@grep "^scan shift: all 9 chains pass" $(SCAN_SHIFT)/run.log
+
+# chain 3 of this netlist runs through a clock gate whose test enable is tied low
+scan-shift-case:
+	! $(MAKE) --no-print-directory scan-shift NETLIST=tests/cases/bad_scan.v SCAN_SHIFT=$(CHECKS)/scan_shift_case
+	grep "^chain 3: .* 64 wrong" $(CHECKS)/scan_shift_case/run.log
+
+# outputs known after reset, on the synthesized and the placed netlist
+RESET_X = $(CHECKS)/reset_x
+RESET_NETLISTS ?= build/synth/vanderhoof_hpu.v $(NETLIST)
+
+reset-x: $(CELL_MODELS) $(RESET_NETLISTS)
+	@mkdir -p $(RESET_X)
+	@status=0; for netlist in $(RESET_NETLISTS); do \
+	    log=$(RESET_X)/$$(basename $$netlist .v).log; \
+	    echo "reset x on $$netlist"; \
+	    timeout 600 $(SIMULATE_NETLIST) reset_x_tb $(CELL_MODELS) $(MACRO_MODELS) $$netlist \
+	        tb/reset_x_tb.sv > $$log 2>&1 && grep -q "^reset x: pass" $$log || status=1; \
+	    grep -E "unknown|hist_tready|in reset|^reset x" $$log | grep -v "^ERROR" | sed 's/^ */  /'; \
+	done; exit $$status
+
+# echo_tvalid of this netlist comes from a register without reset
+reset-x-case:
+	! $(MAKE) --no-print-directory reset-x RESET_NETLISTS=tests/cases/bad_reset.v RESET_X=$(CHECKS)/reset_x_case
+	grep "echo_tvalid is unknown" $(CHECKS)/reset_x_case/bad_reset.log
+
+# utilization
+check-utilization:
+	@mkdir -p $(CHECKS)
+	DEF=$(CHECK_DEF) $(OPENROAD) -log $(CHECKS)/utilization.log scripts/check_utilization.tcl > /dev/null \
+	    || { tail -6 $(CHECKS)/utilization.log; exit 1; }
+	@sed -n '/^check_utilization/,$$p' $(CHECKS)/utilization.log
+
+# a floorplan whose cells fill a hundredth of the core
+check-utilization-case:
+	! $(MAKE) --no-print-directory check-utilization CHECK_DEF=tests/cases/bad_cells.def
+	grep "on the floorplan, not" $(CHECKS)/utilization.log
+
+# threshold voltage shares, judged at the end and only reported before leakage recovery
+check-vt:
+	python3 scripts/check_vt.py $(CHECK_DEF)
+
+report-vt:
+	python3 scripts/check_vt.py --report $(CHECK_DEF)
+
+# three SLVT cells of five
+check-vt-case:
+	! python3 scripts/check_vt.py tests/cases/bad_cells.def
+
+# clock latency and skew at the slow and fast corners
+check-skew: $(SKEW_DEF)
+	@mkdir -p $(CHECKS)
+	@status=0; for corner in SS FF; do \
+	    log=$(CHECKS)/skew_$$corner.log; \
+	    DEF=$(SKEW_DEF) CORNER=$$corner $(OPENROAD) -log $$log scripts/check_skew.tcl > /dev/null || status=1; \
+	    sed -n '/^check_skew: .* corner/,$$p' $$log; \
+	done; exit $$status
+
+# the placed design has ideal clocks and no tree
+check-skew-case:
+	! $(MAKE) --no-print-directory check-skew SKEW_DEF=build/flow/2_place.def
+	grep "clk has no clock tree" $(CHECKS)/skew_SS.log
+
+# leakage at TT with the Vt shares
+report-leakage: $(CHECK_DEF)
+	@mkdir -p $(CHECKS)
+	DEF=$(CHECK_DEF) $(OPENROAD) -log $(CHECKS)/leakage.log scripts/report_leakage.tcl > /dev/null \
+	    || { tail -3 $(CHECKS)/leakage.log; exit 1; }
+	@sed -n '/^report_leakage:/,$$p' $(CHECKS)/leakage.log
+
+# rows and no cells
+report-leakage-case:
+	! $(MAKE) --no-print-directory report-leakage CHECK_DEF=tests/cases/no_cells.def
+	grep "no standard cells" $(CHECKS)/leakage.log

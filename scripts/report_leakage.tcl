@@ -1,0 +1,74 @@
+source flow/settings.tcl
+
+if {![info exists ::env(DEF)] || ![file isfile $::env(DEF)]} {
+    puts "report_leakage: no DEF given"
+    exit 1
+}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_128x64.lef
+foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+        read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] 0]
+    }
+}
+# the SRAMs have a typical view only, which is also the one that the slow corner reads
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
+read_def $::env(DEF)
+
+# leakage by kind of cell
+set scene [sta::cmd_scene]
+set groups {SLVT LVT RVT macros}
+foreach group $groups {
+    dict set counts $group 0
+    dict set leakage $group 0.0
+}
+set physical 0
+set unmapped {}
+foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $cell]} {
+        incr physical
+        continue
+    } elseif {[regexp {_ASAP7_75t_(R|L|SL)$} $cell -> flavour]} {
+        set group [dict get {R RVT L LVT SL SLVT} $flavour]
+    } else {
+        set group macros
+    }
+    if {[get_property $inst liberty_cell] in {"" NULL}} {
+        lappend unmapped $cell
+        continue
+    }
+    dict incr counts $group
+    dict set leakage $group [expr {[dict get $leakage $group] + [lindex [sta::instance_power $inst $scene] 2]}]
+}
+if {[llength $unmapped]} {
+    puts "report_leakage: [llength $unmapped] cells without a TT view, such as [lindex $unmapped 0]"
+    exit 1
+}
+
+set cells [expr {[dict get $counts SLVT] + [dict get $counts LVT] + [dict get $counts RVT]}]
+if {$cells == 0} {
+    puts "report_leakage: no standard cells in $::env(DEF)"
+    exit 1
+}
+set total 0.0
+foreach group $groups {
+    set total [expr {$total + [dict get $leakage $group]}]
+}
+puts "report_leakage: [file tail $::env(DEF)] at TT, $physical physical-only cells left out"
+puts [format "  %-9s %7s %7s %12s" group cells share "leakage uW"]
+foreach group $groups {
+    set share [expr {$group in {SLVT LVT RVT} ? [format "%6.1f%%" [expr {100.0 * [dict get $counts $group] / $cells}]] : ""}]
+    puts [format "  %-9s %7d %7s %12.3f" $group [dict get $counts $group] $share [expr {[dict get $leakage $group] * 1e6}]]
+}
+puts [format "  %-9s %7d %7s %12.3f" total [expr {$cells + [dict get $counts macros]}] "" [expr {$total * 1e6}]]
+if {$total <= 0} {
+    puts "report_leakage: no leakage found"
+    exit 1
+}

@@ -1,0 +1,26 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN bad_cells ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 22140 4320 ) ;
+
+ROW ROW_0 asap7sc7p5t 1080 1080 N DO 370 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 1080 1350 FS DO 370 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1080 1620 N DO 370 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 1080 1890 FS DO 370 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 1080 2160 N DO 370 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 1080 2430 FS DO 370 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 1080 2700 N DO 370 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 1080 2970 FS DO 370 BY 1 STEP 54 0 ;
+
+COMPONENTS 6 ;
+    - u_slow INVx2_ASAP7_75t_R ;
+    - u_mid NAND2x1_ASAP7_75t_L ;
+    - u_fast0 INVx2_ASAP7_75t_SL ;
+    - u_fast1 INVx2_ASAP7_75t_SL ;
+    - u_fast2 INVx2_ASAP7_75t_SL ;
+    - u_tap TAPCELL_ASAP7_75t_R ;
+END COMPONENTS
+
+END DESIGN

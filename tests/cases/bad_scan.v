@@ -1,0 +1,62 @@
+module vanderhoof_hpu (clk, rst_n, ring_clk, ring_rst_n, hist_tdata, hist_tvalid, hist_tlast,
+    hist_tready, echo_tdata, echo_tuser, echo_tvalid, echo_tlast, echo_tready, img_in_data,
+    img_in_valid, img_out_data, img_out_valid, ring_in_valid, ring_in_data, ring_out_valid,
+    ring_out_data, scan_en, test_mode, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input ring_clk;
+ input ring_rst_n;
+ input [63:0] hist_tdata;
+ input hist_tvalid;
+ input hist_tlast;
+ output hist_tready;
+ output [63:0] echo_tdata;
+ output [15:0] echo_tuser;
+ output echo_tvalid;
+ output echo_tlast;
+ input echo_tready;
+ input [255:0] img_in_data;
+ input img_in_valid;
+ output [255:0] img_out_data;
+ output img_out_valid;
+ input ring_in_valid;
+ input [63:0] ring_in_data;
+ output ring_out_valid;
+ output [63:0] ring_out_data;
+ input scan_en;
+ input test_mode;
+ input [8:0] scan_in;
+ output [8:0] scan_out;
+
+ wire low;
+ wire gated_clk;
+ wire link0;
+ wire link1;
+ wire link2;
+ wire link3;
+ wire link4;
+ wire link5;
+ wire link6;
+ wire link7;
+ wire link8;
+ TIELOx1_ASAP7_75t_R tie (.L(low));
+ ICGx1_ASAP7_75t_R gate (.CLK(clk), .ENA(low), .SE(low), .GCLK(gated_clk));
+ SDFHx1_ASAP7_75t_R first0 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[0]), .QN(link0));
+ SDFHx1_ASAP7_75t_L second0 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link0), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_R first1 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[1]), .QN(link1));
+ SDFHx1_ASAP7_75t_L second1 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link1), .QN(scan_out[1]));
+ SDFHx1_ASAP7_75t_R first2 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[2]), .QN(link2));
+ SDFHx1_ASAP7_75t_L second2 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link2), .QN(scan_out[2]));
+ SDFHx1_ASAP7_75t_R first3 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[3]), .QN(link3));
+ SDFHx1_ASAP7_75t_L second3 (.CLK(gated_clk), .D(hist_tvalid), .SE(scan_en), .SI(link3), .QN(scan_out[3]));
+ SDFHx1_ASAP7_75t_R first4 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[4]), .QN(link4));
+ SDFHx1_ASAP7_75t_L second4 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link4), .QN(scan_out[4]));
+ SDFHx1_ASAP7_75t_R first5 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[5]), .QN(link5));
+ SDFHx1_ASAP7_75t_L second5 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link5), .QN(scan_out[5]));
+ SDFHx1_ASAP7_75t_R first6 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[6]), .QN(link6));
+ SDFHx1_ASAP7_75t_L second6 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link6), .QN(scan_out[6]));
+ SDFHx1_ASAP7_75t_R first7 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[7]), .QN(link7));
+ SDFHx1_ASAP7_75t_L second7 (.CLK(clk), .D(hist_tvalid), .SE(scan_en), .SI(link7), .QN(scan_out[7]));
+ SDFHx1_ASAP7_75t_R first8 (.CLK(ring_clk), .D(hist_tvalid), .SE(scan_en), .SI(scan_in[8]), .QN(link8));
+ SDFHx1_ASAP7_75t_L second8 (.CLK(ring_clk), .D(hist_tvalid), .SE(scan_en), .SI(link8), .QN(scan_out[8]));
+endmodule
