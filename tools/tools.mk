@@ -1,11 +1,17 @@
 # synthesis: gatesyn, by its own script
 SYNTHESIS = gatesyn tools/synth.tcl
 
-# layout: laypnr runs the flow's Tcl stages, on eight threads so that runs repeat
+# layout: laypnr runs the flow's Tcl stages, on eight threads so that runs repeat, and sets its own
+# options from the hooks
 LAYOUT = laypnr -exit -no_splash -threads 8 -log
+export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
 # equivalence: gatesyn writes the reference from the RTL without the scan outputs; eqcheck proves
 # the synthesized netlist against it and the placed netlist against the synthesized one
 REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOBS = tools/eqcheck_synthesis.yaml tools/eqcheck_layout.yaml
+
+# netlist simulation: Poppy in four states from X, with the cells' specify blocks off. The name
+# of the bench's top module follows the command.
+SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --top
