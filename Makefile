@@ -6,6 +6,7 @@ LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
     $(PLATFORM)/lib/NLDM/fakeram_256x64.lib $(PLATFORM)/lib/NLDM/fakeram7_128x64.lib
 
 include tools/tools.mk
+include scripts/checks.mk
 
 OPENROAD = openroad -exit -no_splash -threads 8
 SIGNOFF = signoff run signoff/$(DESIGN).toml
@@ -14,9 +15,10 @@ SYNTH = build/synth
 FLOW = build/flow
 STAMPS = build/stamps
 COMMON = flow/settings.tcl flow/load.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
+LATE = flow/shift_mode.tcl flow/report_scenes.tcl
 
 .PHONY: all ci bench ci-flow synth floorplan place checks equivalence early check-floorplan \
-    check-floorplan-case signoff cts route finish clean FORCE
+    check-floorplan-case signoff cts route finish gds picture leakage clean FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -132,18 +134,60 @@ check-floorplan: $(FLOW)/2_place.odb
 check-floorplan-case:
 	! DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 
-signoff: finish
-	$(SIGNOFF)
+# sign-off of the final layout, then the project's own checks on it
+FINAL_CHECKS = NETLIST=$(FLOW)/5_final.v CHECK_DEF=$(FLOW)/5_final.def SKEW_DEF=$(FLOW)/5_final.def
 
-# later stages: clock tree, routing, fill and GDS merge, ECO and leakage recovery
-cts route finish:
+signoff: gds
+	$(SIGNOFF) --out build/signoff/full -j 8
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew report-leakage
+
+$(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
+	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
+$(FLOW)/3_cts.odb: $(STAMPS)/cts
+	$(call run_stage,3_cts,flow/cts.tcl)
+	@grep "^scene" $(FLOW)/3_cts.log | tail -4
+
+$(STAMPS)/route: $(FLOW)/3_cts.odb FORCE
+	$(call stamp,$(FLOW)/3_cts.odb $(COMMON) $(LATE) flow/route.tcl,$(LAYOUT))
+$(FLOW)/4_route.odb: $(STAMPS)/route
+	$(call run_stage,4_route,flow/route.tcl)
+	@grep "^scene" $(FLOW)/4_route.log | tail -4
+
+$(STAMPS)/finish: $(FLOW)/4_route.odb FORCE
+	$(call stamp,$(FLOW)/4_route.odb $(COMMON) $(LATE) flow/finish.tcl,$(LAYOUT))
+$(FLOW)/5_final.odb: $(STAMPS)/finish
+	$(call run_stage,5_final,flow/finish.tcl)
+	@grep "^scene" $(FLOW)/5_final.log | tail -4
+
+cts: $(FLOW)/3_cts.odb
+route: $(FLOW)/4_route.odb
+finish: $(FLOW)/5_final.odb
+
+# GDS merge, from the final DEF and the cells' own layouts
+PYTHON_EXE ?= python3
+STREAM = $(PYTHON_EXE) flow/stream_gds.py
+$(STAMPS)/gds: $(FLOW)/5_final.odb FORCE
+	$(call stamp,$(FLOW)/5_final.def flow/stream_gds.py,$(STREAM))
+$(FLOW)/5_final.gds: $(STAMPS)/gds
+	$(STREAM) $(FLOW)/5_final.def $@ > $(FLOW)/5_final_gds.log 2>&1 || { tail -20 $(FLOW)/5_final_gds.log; exit 1; }
+
+gds: $(FLOW)/5_final.gds
+
+picture: $(FLOW)/5_final.gds
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/5_final.gds doc/layout.png
+
+# leakage recovery by threshold swap on the routed design
+leakage:
 	@echo "make $@: this stage is not written yet" >&2; exit 1
 
 # testbench on the RTL, with coverage and mutants
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench ci-flow equivalence early check-floorplan check-floorplan-case
+ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
+    check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) build/signoff
+
+include flow/views.mk

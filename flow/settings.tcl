@@ -29,3 +29,14 @@ set clock_layers M4-M7
 # scan
 set core_chains 8
 set ring_chains 1
+
+# clock tree and repair
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_skew 25
+set hold_margin 10
+set setup_margin 20
+
+# routing
+set routing_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
