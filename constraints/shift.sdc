@@ -34,3 +34,9 @@ set_output_delay {*}$ring -max 5000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
 
 source constraints/crossings.sdc
+
+# scan enable
+# scan_en serves the chains of both clocks and is timed against clk. It only switches between
+# shift and capture, so its path into the ring chain is bounded by one shift period here instead
+# of by the 941 ps bound of the handshakes, which would apply on top of its 5 ns input delay.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
