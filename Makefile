@@ -135,7 +135,7 @@ check-floorplan-case:
 	! DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
 
 # sign-off of the final layout, then the project's own checks on it
-FINAL_CHECKS = NETLIST=$(FLOW)/5_final.v CHECK_DEF=$(FLOW)/5_final.def SKEW_DEF=$(FLOW)/5_final.def
+FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def
 
 signoff: gds
 	$(SIGNOFF) --out build/signoff/full -j 8
@@ -159,26 +159,30 @@ $(FLOW)/5_final.odb: $(STAMPS)/finish
 	$(call run_stage,5_final,flow/finish.tcl)
 	@grep "^scene" $(FLOW)/5_final.log | tail -4
 
+# leakage recovery by threshold swap on the routed design
+$(STAMPS)/leakage: $(FLOW)/5_final.odb FORCE
+	$(call stamp,$(FLOW)/5_final.odb $(FLOW)/5_final.spef $(COMMON) $(LATE) flow/leakage.tcl,$(LAYOUT))
+$(FLOW)/6_final.odb: $(STAMPS)/leakage
+	$(call run_stage,6_final,flow/leakage.tcl)
+	@grep -E "^(swapped|scene)" $(FLOW)/6_final.log | tail -5
+
 cts: $(FLOW)/3_cts.odb
 route: $(FLOW)/4_route.odb
 finish: $(FLOW)/5_final.odb
+leakage: $(FLOW)/6_final.odb
 
 # GDS merge, from the final DEF and the cells' own layouts
 PYTHON_EXE ?= python3
 STREAM = $(PYTHON_EXE) flow/stream_gds.py
-$(STAMPS)/gds: $(FLOW)/5_final.odb FORCE
-	$(call stamp,$(FLOW)/5_final.def flow/stream_gds.py,$(STREAM))
-$(FLOW)/5_final.gds: $(STAMPS)/gds
-	$(STREAM) $(FLOW)/5_final.def $@ > $(FLOW)/5_final_gds.log 2>&1 || { tail -20 $(FLOW)/5_final_gds.log; exit 1; }
+$(STAMPS)/gds: $(FLOW)/6_final.odb FORCE
+	$(call stamp,$(FLOW)/6_final.def flow/stream_gds.py,$(STREAM))
+$(FLOW)/6_final.gds: $(STAMPS)/gds
+	$(STREAM) $(FLOW)/6_final.def $@ > $(FLOW)/6_final_gds.log 2>&1 || { tail -20 $(FLOW)/6_final_gds.log; exit 1; }
 
-gds: $(FLOW)/5_final.gds
+gds: $(FLOW)/6_final.gds
 
-picture: $(FLOW)/5_final.gds
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/5_final.gds doc/layout.png
-
-# leakage recovery by threshold swap on the routed design
-leakage:
-	@echo "make $@: this stage is not written yet" >&2; exit 1
+picture: $(FLOW)/6_final.gds
+	$(PYTHON_EXE) flow/picture.py $(FLOW)/6_final.gds doc/layout.png
 
 # testbench on the RTL, with coverage and mutants
 bench:

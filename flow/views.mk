@@ -1,6 +1,6 @@
 # hand-off views of the final layout, in build/views
 VIEWS = build/views
-FINAL = $(FLOW)/5_final
+FINAL = $(FLOW)/6_final
 CORNER_VIEWS = $(foreach process,ss tt ff,$(VIEWS)/$(DESIGN)_$(process).lib)
 PHYSICAL_VIEWS = $(addprefix $(VIEWS)/$(DESIGN),.lef .sdc .v _physical.v _pins.txt)
 
