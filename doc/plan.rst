@@ -116,7 +116,8 @@ with registers kept:
 
 Beyond 8 taps the coefficients narrow as the taps grow (128 template bits are shared among
 them), so the filter stops growing. The whole design at 8 taps synthesizes to 28,397 cells with
-6,729 registers, and places as 30,568 standard cells (run 001). No tap count in the allowed
+6,729 registers, places as 30,568 standard cells (run 001) and ends with 32,031 after the
+clock tree, hold repair and routing (run 006). No tap count in the allowed
 range comes near the estimate of 50,000 placed cells, because the 8-tap filter is already the
 largest. ``TAPS`` therefore stays at the planned 8, and the design is neither padded
 nor cut to meet the estimate.
@@ -269,8 +270,20 @@ Floorplan
 The outline is derived from the synthesized netlist. Every flop counts at the area of its scan
 twin, the macros at their LEF outlines (four 16.72 x 42.0 um banks and one 16.72 x 21.6 um
 template store, 3,170 um2), and the core is sized so that cells and macros fill 54% of it at a
-width of twice its height. At 8 taps this gives a core of 172.91 x 86.40 um (320 rows) inside a
-die of 177.23 x 90.72 um, with a margin of 2.16 um (run 001).
+width of twice its height. The frozen netlist (RTL of commit ``619eaa9``, 4,902.8 um2 of cells
+with scan flops) gives this outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Core
+     - 173.016 x 86.400 um (3,204 sites of 0.054 um, 320 rows of 0.270 um), 14,948.58 um2
+   * - Die
+     - 177.336 x 90.720 um, with a margin of 2.160 um, 16,087.92192 um2
+
+Run 001, on the netlist before the freeze, had a core of 172.908 um width.
 
 .. list-table::
    :header-rows: 1
@@ -283,9 +296,10 @@ die of 177.23 x 90.72 um, with a margin of 2.16 um (run 001).
        channel, bank 3 (R0) and the template store (MY). Facing pairs of macros share one pin
        channel. East of the row lie the bank read mux, the sequencer and the pile-up corrector.
    * - Bus band, y 28.1 to 44.6 um
-     - 257 pins on each of the west and east edges at the same heights, bit 0 south, 64 nm apart
-       and alternating between M4 and M6, so each layer holds its pins two tracks apart. The M6
-       straps stop at the band, whose rails are fed from the M5 straps.
+     - 257 pins on each of the west and east edges at the same heights, bit 0 south, one every
+       64 nm on average and alternating between M4 and M6. The M6 pins are 128 nm apart, and the
+       M4 pins sit on the 48 nm M4 tracks, 96 or 144 nm apart. The M6 straps stop at the band,
+       whose rails are fed from the M5 straps.
    * - South band, y 2.2 to 28.1 um
      - The filter, background, peak search, finalizer and echo FIFO. The echo pins sit at the
        south-west corner, the ring pins at the south-east corner and the clock, reset and test
@@ -298,6 +312,13 @@ The power grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps outside th
 straps only where vias to M8 land, and M8 and M9 straps every 10.8 um, with the ``VDD`` and
 ``VSS`` pins on M9. M5 straps every 2.7 um cross the SRAMs' M4 supply pins. Signals route on M1
 to M7.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``619eaa9``. Its last change came from the four-state reset check,
+which found ``echo_tlast`` unknown after reset. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test.
 
 Clocks and resets
 -----------------

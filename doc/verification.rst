@@ -68,17 +68,17 @@ mutants from it. CI runs both on every landing.
    * - Branches
      - 98.7%
    * - Mutants over all modules
-     - 30 of 30 caught
+     - 29 of 30 caught
    * - Mutants in control logic
      - 19 of 20 caught
 
-These figures come from the full sign-off run in ``runs/`` (see the README). Two survivors
-were examined:
+These figures come from the full sign-off of run 006. Two survivors were examined:
 
 * ``hpu_peak``, the held zone loaded on ``filt_valid && filt_first`` with ``filt_valid`` stuck
   at 1. The filter forms ``filt_first`` from ``corr_valid && corr_first`` in a shift register
   of the same depth and reset as ``filt_valid``, so the two terms are always equal and no
-  output can differ. The sign-off command proved this mutant equivalent in a later run.
+  output can differ. The sign-off command proved this mutant equivalent in a run of its own, and
+left the proof undecided in run 006, where it ran beside every other check.
 * ``hpu_ring_core``, the core reset of the template request lost. Its only visible effect is
   the time at which the template crossing returns to idle after a core reset that lands
   between ``template_done`` and the ring node's first sample of the acknowledge. The template

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each deciding run of the layout flow has a record in this folder. Setup and hold are those of the
+functional mode, at SS and FF, from sign-off where it ran and from the flow otherwise. Area is
+the standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - 001
+     - ``d2ed8fa``
+     - placement
+     - +42.8 ps
+     - 0
+     - +27.5 ps
+     -
+     -
+     - 5,090 um2
+   * - 002
+     - ``d2ed8fa`` and uncommitted flow
+     - sign-off, FAIL
+     - +24.6 ps
+     - 0
+     - +4.6 ps
+     - 0
+     - 0
+     - 5,256 um2
+   * - 003
+     - ``619eaa9`` and uncommitted flow
+     - sign-off, OPEN
+     - +38.9 ps
+     - 0
+     - +8.6 ps
+     - 0
+     - 0
+     - 5,243 um2
+   * - 004
+     - ``4b35d23`` on the layout of run 003
+     - sign-off of slack, constrained and exceptions
+     - +38.9 ps
+     - 0
+     - +8.6 ps
+     -
+     -
+     - 5,243 um2
+   * - 005
+     - ``4b35d23`` and uncommitted flow
+     - leakage recovery, sign-off of slack, electrical and clocks
+     - +22.2 ps
+     - 0
+     - +8.6 ps
+     -
+     -
+     - 5,243 um2
+   * - 006
+     - ``3129975``, clean checkout
+     - full sign-off, OPEN
+     - +23.4 ps
+     - 0
+     - +6.7 ps
+     - 0
+     - 0
+     - 5,243 um2
+
+Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
+``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run
+003 mended.

@@ -8,36 +8,51 @@ position, on a second AXI4-Stream. Configuration and templates arrive over the S
 ring, and the ambient-image bus crosses the block in three register stages. The block is
 hardened flat in ASAP7 at 941 ps (1.0625 GHz) with five SRAM macros.
 
-![Placed layout](doc/layout.png)
+![Routed layout](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the SoC integration notes in
+[doc/integration.rst](doc/integration.rst), the review of the plan in
+[doc/design_review.rst](doc/design_review.rst) and the verification in
+[doc/verification.rst](doc/verification.rst).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed placement
-are complete and pass CI. Clock tree, routing, GDS and the first full sign-off run are the open
-work. Open items of the sign-off command stand in [signoff/pending](signoff/pending).
+The design is **not signed off**. The last full sign-off run (run 006) ends in SIGNOFF OPEN
+because of the two rows in [signoff/pending](signoff/pending): the specification's limits give
+the scan ports no budget in the functional mode, which the constraints need. Every other check
+of the sign-off command passes, and so do the project's own checks. The RTL is frozen at commit
+`619eaa9`.
 
-| Target | Specification | Measured | Source | State |
+| Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the model | 10 of 10 bench runs pass | CI, commit of this README | met |
-| Sustained throughput | at most 544 cycles per histogram | 520 | bench `+test=workload` | met |
-| Coverage | 90% of lines and branches | passed | CI `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | passed, 2 survivors listed | CI `mutants` | met |
-| Equivalence, placed netlist to RTL | proved | proved in two steps | CI `make equivalence` | met |
-| Core clock, setup at SS | 941 ps, 28 ps uncertainty, 5% OCV | WNS +42.8 ps, placed, ideal clocks | run 001 | open until routed sign-off |
-| Hold | no violation at SS and FF | +27.5 ps at SS, placed | run 001 | open until routed sign-off |
-| Starting utilization | 54% | 54.0% | run 001 | met |
-| Outline | twice as wide as tall | die 177.23 x 90.72 um, core 172.91 x 86.40 um | run 001 | met |
-| Placed cells | about 50,000 (estimate) | 30,568 | run 001 | noted in the plan |
-| Scan | nine chains, eight balanced in `clk` | 8 x 785 to 786 flops, 438 in `ring_clk` | run 001 | stitched, shift simulation open |
-| Static IR drop | 2% per rail | not run | | open |
-| Vt mix | SLVT at most 28%, RVT at least 30% | not run | | open |
-| Routing, DRC, LVS | clean | not run | | open |
+| Function | bit-exact against the model | 10 of 10 bench runs, RTL and both netlists | 006 | met |
+| Sustained throughput | at most 544 cycles per histogram | 520 | 006 | met |
+| Coverage | 90% of lines and branches | 99.8% lines, 98.7% branches | 006 | met |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20 | 006 | met |
+| Equivalence | final netlist equal to synthesis and RTL | proved | 006 | met |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | no violation | +23.4 ps (func), +581.3 ps (shift) | 006 | met |
+| Hold at SS and FF | no violation | +28.8 ps at SS, +6.7 ps at FF | 006 | met |
+| Port budgets and clocks | as the specification's limits | pass, port register skew 13.0 ps | 006 | met except the scan ports in func (pending) |
+| Static IR drop | 2% per rail | 1.79% (12.5 mV) | 006 | met |
+| Layers | signals M1 to M7, M8 and M9 power | as specified | 006 | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | 006 | met |
+| Vt mix at the end | SLVT at most 28%, RVT at least 30% | SLVT 6.6%, LVT 12.3%, RVT 81.1% | 006 | met |
+| Leakage at TT, standard cells | reported before and after recovery | 57.0 uW before, 41.6 uW after (SRAMs add 644.5 uW, an estimate) | 006 | reported |
+| Starting utilization | 54% | 54.0% | 006 | met |
+| Outline | twice as wide as tall | die 177.336 x 90.720 um | 006 | met |
+| Placed cells | about 50,000 (estimate) | 32,031 | 006 | noted in the plan |
+| Scan | nine chains, eight balanced in `clk` | 8 x 785 to 786, 438 in `ring_clk`, all shift | 006 | met |
+| Power at TT | | 38.9 mW, SRAMs an estimate | 006 | reported |
 
-Figures of run 001 come from `make place` at commit `d2ed8fa`.
+Run 006 is `make signoff` from a clean checkout of commit `3129975`, recorded in
+[runs/signoff.csv](runs/signoff.csv). Its report lines are in
+[runs/006_release_signoff.rst](runs/006_release_signoff.rst), and the table of all runs is
+[runs/runs.rst](runs/runs.rst).
+
+Open work: the functional-mode budget of the scan ports in the specification's limits, SRAM
+timing and power views beyond the typical-only kit models, and a larger setup margin in the
+matched filter.
 
 ## Building and testing
 
@@ -47,9 +62,12 @@ The test command is
 
 which runs the testbench with coverage and mutants through the sign-off command, the flow
 through placement with its constraint and supply checks, the equivalence proof, the early
-sign-off of constraints and taps, and the floorplan and scan check with its failing case.
-`bash .ci/run` does the same from a clean checkout. Other targets: `synth`, `floorplan`,
-`place`, `equivalence`, `early`, `check-floorplan`, `signoff`.
+sign-off of constraints and taps, the floorplan and scan check, the scan shift and four-state
+reset simulations, and the failing case of each own check. `bash .ci/run` does the same from a
+clean checkout. `make signoff` rebuilds everything from synthesis to GDS, runs the sign-off
+command and then the project's own checks on the final layout, and `make views` writes the
+hand-off views. The stages are `synth`, `floorplan`, `place`, `cts`, `route`, `finish`,
+`leakage` and `gds`.
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of
 OpenROAD-flow-scripts under `$FLOW_HOME`, OpenROAD, Verilator, KLayout and the tools named in
@@ -61,13 +79,13 @@ every generated file and is not committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | Verilog RTL, one module per file |
-| `tb/` | top-level testbench and the project's SRAM models |
+| `tb/` | top-level testbench, scan shift and reset benches, the project's SRAM models |
 | `model/` | bit-exact reference model |
-| `tests/` | vector generator, generated vectors in `tests/cases/`, unit benches |
+| `tests/` | vector generator, generated vectors and failing cases in `tests/cases/`, unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout stages in OpenROAD Tcl |
+| `flow/` | layout stages in OpenROAD Tcl, GDS merge, picture and views |
 | `scripts/` | the project's own checks |
 | `tools/` | synthesis script, tool command lines and tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `runs/` | table and records of the deciding runs |
-| `doc/` | plan, interface and design review |
+| `runs/` | table and records of the deciding runs, and the recorded sign-off figures |
+| `doc/` | plan, interface, integration, design review and verification |
