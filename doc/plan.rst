@@ -306,7 +306,9 @@ Run 001, on the netlist before the freeze, had a core of 172.908 um width.
        pins around ``clk`` at mid-south.
 
 The placer spreads the logic so that the standard-cell density is 40% in the north band, 52% in
-the bus band and 40% in the south band (run 001, ``scripts/band_density.py``).
+the bus band and 40% in the south band (run 001, ``scripts/band_density.py``). The three
+pass-through stages are not fenced. The placer puts them in order along the bus band, with mean
+positions at x = 50, 65 and 83 um in run 006, and the bus meets its budgets from there.
 
 The power grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps outside the bus band, M7
 straps only where vias to M8 land, and M8 and M9 straps every 10.8 um, with the ``VDD`` and
