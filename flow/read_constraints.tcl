@@ -1,5 +1,5 @@
 # read_sdc only warns about a pattern that matches nothing; here it stops the stage. Queries by
-# -of_objects carry no pattern, as in the sign-off helper that finds the mean clock arrival.
+# -of_objects carry no pattern, as in the procedures of the sign-off command that find the mean clock arrival.
 set unmatched {}
 set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 foreach query $queries {
