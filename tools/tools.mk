@@ -6,6 +6,13 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_splash -threads 8 -log
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
+# own checks of the layout and of the timing views: laypnr reads the DEF that each stage writes
+# beside its database, and the Liberty views alone
+LAYOUT_CHECK = laypnr -exit -no_splash -threads 8
+
+# synthesis summary: the note with the cell count, the area and the estimated clock
+synthesis_summary = grep -h "FLOW-040" $(1)
+
 # equivalence: gatesyn writes the reference from the RTL without the scan outputs; eqcheck proves
 # the synthesized netlist against it and the placed netlist against the synthesized one
 REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY)) --remove-port scan_out
