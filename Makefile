@@ -8,7 +8,6 @@ LIBERTY = $(foreach flavour,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE
 include tools/tools.mk
 include scripts/checks.mk
 
-OPENROAD = openroad -exit -no_splash -threads 8
 SIGNOFF = signoff run signoff/$(DESIGN).toml
 
 SYNTH = build/synth
@@ -37,7 +36,7 @@ $(STAMPS)/synth: FORCE
 $(SYNTH)/$(DESIGN).v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH)
 	$(SYNTHESIS) $(SYNTH) $(RTL) > $(SYNTH)/synth.log 2>&1 || { tail -20 $(SYNTH)/synth.log; exit 1; }
-	@grep -h "FLOW-040" $(SYNTH)/synth.log
+	@$(call synthesis_summary,$(SYNTH)/synth.log)
 
 synth: $(SYNTH)/$(DESIGN).v
 
@@ -124,15 +123,17 @@ early: $(FLOW)/2_place.odb
 
 # floorplan and scan targets, on the floorplan and on the placed design
 check-floorplan: $(FLOW)/2_place.odb
-	DEF=$(FLOW)/1_floorplan.def $(OPENROAD) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
+	DEF=$(FLOW)/1_floorplan.def $(LAYOUT_CHECK) -log $(FLOW)/check_floorplan.log scripts/check_floorplan.tcl > /dev/null \
 	    || { tail -20 $(FLOW)/check_floorplan.log; exit 1; }
-	DEF=$(FLOW)/2_place.def $(OPENROAD) -log $(FLOW)/check_placement.log scripts/check_floorplan.tcl > /dev/null \
+	DEF=$(FLOW)/2_place.def $(LAYOUT_CHECK) -log $(FLOW)/check_placement.log scripts/check_floorplan.tcl > /dev/null \
 	    || { tail -20 $(FLOW)/check_placement.log; exit 1; }
 	@tail -1 $(FLOW)/check_placement.log
 
 # the same check on a hand-written floorplan that breaks its rules must fail
 check-floorplan-case:
-	! DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl
+	@mkdir -p $(FLOW)
+	! DEF=tests/cases/bad_floorplan.def $(LAYOUT_CHECK) -log $(FLOW)/check_floorplan_case.log scripts/check_floorplan.tcl > /dev/null
+	grep "times as wide as tall, not 2.0" $(FLOW)/check_floorplan_case.log
 
 # sign-off of the final layout, then the project's own checks on it
 FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def

@@ -29,11 +29,10 @@ views: $(PHYSICAL_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESI
 
 # views read back: the abstract against the final DEF, the timing views at their own corners
 VIEW_CHECKS = $(VIEWS)/checks
-STA = sta -exit -no_splash
-check_abstract = DEF=$(FINAL).def LEF=$(1) $(OPENROAD) -log $(VIEW_CHECKS)/$(2).log \
+check_abstract = DEF=$(FINAL).def LEF=$(1) $(LAYOUT_CHECK) -log $(VIEW_CHECKS)/$(2).log \
     scripts/check_abstract.tcl > /dev/null
 check_timing = SS=$(word 1,$(CORNER_VIEWS)) TT=$(word 2,$(CORNER_VIEWS)) FF=$(1) WORK=$(VIEW_CHECKS) \
-    $(STA) scripts/check_timing_views.tcl > $(VIEW_CHECKS)/$(2).log 2>&1
+    $(LAYOUT_CHECK) scripts/check_timing_views.tcl > $(VIEW_CHECKS)/$(2).log 2>&1
 
 .PHONY: check-views check-views-case
 

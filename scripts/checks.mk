@@ -54,7 +54,7 @@ reset-x-case:
 # utilization
 check-utilization:
 	@mkdir -p $(CHECKS)
-	DEF=$(CHECK_DEF) $(OPENROAD) -log $(CHECKS)/utilization.log scripts/check_utilization.tcl > /dev/null \
+	DEF=$(CHECK_DEF) $(LAYOUT_CHECK) -log $(CHECKS)/utilization.log scripts/check_utilization.tcl > /dev/null \
 	    || { tail -6 $(CHECKS)/utilization.log; exit 1; }
 	@sed -n '/^check_utilization/,$$p' $(CHECKS)/utilization.log
 
@@ -79,7 +79,7 @@ check-skew: $(SKEW_DEF)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do \
 	    log=$(CHECKS)/skew_$$corner.log; \
-	    DEF=$(SKEW_DEF) CORNER=$$corner $(OPENROAD) -log $$log scripts/check_skew.tcl > /dev/null || status=1; \
+	    DEF=$(SKEW_DEF) CORNER=$$corner $(LAYOUT_CHECK) -log $$log scripts/check_skew.tcl > /dev/null || status=1; \
 	    sed -n '/^check_skew: .* corner/,$$p' $$log; \
 	done; exit $$status
 
@@ -91,7 +91,7 @@ check-skew-case:
 # leakage at TT with the Vt shares
 report-leakage: $(CHECK_DEF)
 	@mkdir -p $(CHECKS)
-	DEF=$(CHECK_DEF) $(OPENROAD) -log $(CHECKS)/leakage.log scripts/report_leakage.tcl > /dev/null \
+	DEF=$(CHECK_DEF) $(LAYOUT_CHECK) -log $(CHECKS)/leakage.log scripts/report_leakage.tcl > /dev/null \
 	    || { tail -3 $(CHECKS)/leakage.log; exit 1; }
 	@sed -n '/^report_leakage:/,$$p' $(CHECKS)/leakage.log
 
