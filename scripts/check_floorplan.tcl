@@ -60,9 +60,28 @@ if {$placed == 0} {
 }
 
 # outline
-set ratio [expr {($core_east - $core_west) / ($core_north - $core_south)}]
-if {abs($ratio - $aspect_ratio) > 0.05} {
-    fail [format "core is %.2f times as wide as it is tall, not %.1f" $ratio $aspect_ratio]
+# The die is twice as wide as tall to within one site of width. The core keeps the margin at the
+# west and east, and the two margins together north and south, each at least 1 um.
+set site_width [microns [[[lindex [[ord::get_db] getLibs] 0] findSite asap7sc7p5t] getWidth]]
+set die_west [microns [[$block getDieArea] xMin]]
+set die_south [microns [[$block getDieArea] yMin]]
+set die_width [expr {$die_east - $die_west}]
+set die_height [expr {$die_north - $die_south}]
+puts [format "outline: die %.3f x %.3f um, %.4f um2, ratio %.4f" $die_width $die_height \
+    [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
+if {abs($die_width - $aspect_ratio * $die_height) > $site_width + 0.0005} {
+    fail [format "die is %.3f x %.3f um, %.4f times as wide as tall, not %.1f" \
+        $die_width $die_height [expr {$die_width / $die_height}] $aspect_ratio]
+}
+foreach {name inner outer} [list west $core_west $die_west east $die_east $core_east] {
+    if {abs(abs($inner - $outer) - $core_margin) > 0.0005} {
+        fail [format "core margin on the %s is %.3f um, not %.3f" $name [expr {abs($inner - $outer)}] $core_margin]
+    }
+}
+set vertical [expr {$die_height - ($core_north - $core_south)}]
+if {abs($vertical - 2 * $core_margin) > 0.0005 || $core_south - $die_south < 1.0 || $die_north - $core_north < 1.0} {
+    fail [format "core margins are %.3f um south and %.3f um north" [expr {$core_south - $die_south}] \
+        [expr {$die_north - $core_north}]]
 }
 
 # macros: orientation, top edges flush with the core, pin edges towards a channel
