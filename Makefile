@@ -182,8 +182,11 @@ $(FLOW)/6_final.gds: $(STAMPS)/gds
 
 gds: $(FLOW)/6_final.gds
 
-picture: $(FLOW)/6_final.gds
-	$(PYTHON_EXE) flow/picture.py $(FLOW)/6_final.gds doc/layout.png
+# picture of the final layout, captioned with the run that it shows, as in
+# make picture RUN="run 007, commit abc1234"
+PICTURE_DEF ?= $(FLOW)/6_final.def
+picture: $(PICTURE_DEF)
+	$(PYTHON_EXE) doc/layout.py $(PICTURE_DEF) doc/layout.png "$(RUN)"
 
 # testbench on the RTL, with coverage and mutants
 bench:

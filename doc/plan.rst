@@ -315,6 +315,12 @@ straps only where vias to M8 land, and M8 and M9 straps every 10.8 um, with the 
 ``VSS`` pins on M9. M5 straps every 2.7 um cross the SRAMs' M4 supply pins. Signals route on M1
 to M7.
 
+The picture of the final layout (``doc/layout.png``) is generated from the final DEF by
+``doc/layout.py``, with ``make picture RUN="run NNN, commit HASH"``, and its caption names the run
+that it shows. It draws the SRAMs, the bus band, the pins and the standard cells in the colour of
+their unit. Only the registers keep their unit's name in the flat netlist, so every other cell
+takes the unit that most of its neighbours on the same nets have.
+
 RTL freeze
 ----------
 

@@ -8,7 +8,7 @@ position, on a second AXI4-Stream. Configuration and templates arrive over the S
 ring, and the ambient-image bus crosses the block in three register stages. The block is
 hardened flat in ASAP7 at 941 ps (1.0625 GHz) with five SRAM macros.
 
-![Routed layout](doc/layout.png)
+![Final layout by unit](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the SoC integration notes in
