@@ -83,7 +83,7 @@ every generated file and is not committed.
 | `model/` | bit-exact reference model |
 | `tests/` | vector generator, generated vectors and failing cases in `tests/cases/`, unit benches |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | layout stages in OpenROAD Tcl, GDS merge, picture and views |
+| `flow/` | layout stages in OpenROAD Tcl, GDS merge and views |
 | `scripts/` | the project's own checks |
 | `tools/` | synthesis script, tool command lines and tool notes |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
