@@ -136,11 +136,13 @@ check-floorplan-case:
 	grep "times as wide as tall, not 2.0" $(FLOW)/check_floorplan_case.log
 
 # sign-off of the final layout, then the project's own checks on it
-FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def
+FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def \
+    LEAKAGE_DEFS="$(FLOW)/5_final.def $(FLOW)/6_final.def"
 
 signoff: gds
 	$(SIGNOFF) --out build/signoff/full -j 8
-	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew report-leakage
+	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
+	    report-leakage check-views check-views-case
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))

@@ -88,14 +88,19 @@ check-skew-case:
 	! $(MAKE) --no-print-directory check-skew SKEW_DEF=build/flow/2_place.def
 	grep "clk has no clock tree" $(CHECKS)/skew_SS.log
 
-# leakage at TT with the Vt shares
-report-leakage: $(CHECK_DEF)
+# leakage at TT with the Vt shares, before and after leakage recovery where both are given
+LEAKAGE_DEFS ?= $(CHECK_DEF)
+
+report-leakage: $(LEAKAGE_DEFS)
 	@mkdir -p $(CHECKS)
-	DEF=$(CHECK_DEF) $(LAYOUT_CHECK) -log $(CHECKS)/leakage.log scripts/report_leakage.tcl > /dev/null \
-	    || { tail -3 $(CHECKS)/leakage.log; exit 1; }
-	@sed -n '/^report_leakage:/,$$p' $(CHECKS)/leakage.log
+	@for def in $(LEAKAGE_DEFS); do \
+	    log=$(CHECKS)/leakage_$$(basename $$def .def).log; \
+	    DEF=$$def $(LAYOUT_CHECK) -log $$log scripts/report_leakage.tcl > /dev/null \
+	        || { tail -3 $$log; exit 1; }; \
+	    sed -n '/^report_leakage:/,$$p' $$log; \
+	done
 
 # rows and no cells
 report-leakage-case:
 	! $(MAKE) --no-print-directory report-leakage CHECK_DEF=tests/cases/no_cells.def
-	grep "no standard cells" $(CHECKS)/leakage.log
+	grep "no standard cells" $(CHECKS)/leakage_no_cells.log

@@ -21,9 +21,26 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_def $::env(DEF)
 
+# clock network
+# A cell belongs to the clock network when a clock arrives at one of its outputs: the tree's
+# buffers and inverters and the clock gates, but not the registers that the tree clocks.
+foreach {clock period} {clk 941 ring_clk 10000} {
+    if {[llength [get_ports -quiet $clock]]} {
+        create_clock -name $clock -period $period [get_ports $clock]
+    }
+}
+set clock_cells {}
+foreach pin [get_pins -of_objects [get_nets -hierarchical *] -filter "direction == output"] {
+    if {[llength [get_property $pin clocks]]} {
+        dict set clock_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+}
+
 # leakage by kind of cell
 set scene [sta::cmd_scene]
 set groups {SLVT LVT RVT macros}
+set clock_count 0
+set clock_leakage 0.0
 foreach group $groups {
     dict set counts $group 0
     dict set leakage $group 0.0
@@ -44,8 +61,13 @@ foreach inst [get_cells *] {
         lappend unmapped $cell
         continue
     }
+    set power [lindex [sta::instance_power $inst $scene] 2]
     dict incr counts $group
-    dict set leakage $group [expr {[dict get $leakage $group] + [lindex [sta::instance_power $inst $scene] 2]}]
+    dict set leakage $group [expr {[dict get $leakage $group] + $power}]
+    if {[dict exists $clock_cells [get_full_name $inst]]} {
+        incr clock_count
+        set clock_leakage [expr {$clock_leakage + $power}]
+    }
 }
 if {[llength $unmapped]} {
     puts "report_leakage: [llength $unmapped] cells without a TT view, such as [lindex $unmapped 0]"
@@ -68,6 +90,13 @@ foreach group $groups {
     puts [format "  %-9s %7d %7s %12.3f" $group [dict get $counts $group] $share [expr {[dict get $leakage $group] * 1e6}]]
 }
 puts [format "  %-9s %7d %7s %12.3f" total [expr {$cells + [dict get $counts macros]}] "" [expr {$total * 1e6}]]
+puts [format "  standard cells %.3f uW, of which the clock network (%d cells) %.3f uW; SRAM estimates %.3f uW" \
+    [expr {($total - [dict get $leakage macros]) * 1e6}] $clock_count [expr {$clock_leakage * 1e6}] \
+    [expr {[dict get $leakage macros] * 1e6}]]
+if {$clock_count == 0} {
+    puts "report_leakage: no clock network found"
+    exit 1
+}
 if {$total <= 0} {
     puts "report_leakage: no leakage found"
     exit 1
