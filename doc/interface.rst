@@ -435,6 +435,40 @@ transfer.
 The core must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring node 3
 of ``ring_clk`` while ``ring_rst_n`` is low.
 
+Template crossing across a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A template crossing is pending across a core reset when the ring node accepted the write to
+``TEMPLATE_WRITE`` before the release and the core had not acknowledged it before the reset
+took effect. Every write accepted while ``rst_n`` is low is pending in this sense. The core then
+writes the template again at fixed edges of ``clk``, counted from edge 0, the first rising edge
+of ``clk`` at which ``rst_n`` is sampled high.
+
+.. list-table:: Pending template after the release
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - Event
+   * - 7
+     - Template memory writes bits 63:0
+   * - 8
+     - Template memory writes bits 127:64
+   * - 10
+     - The core raises its acknowledge to the ring node
+
+The template memory is not written at any other edge for this crossing. The ring node takes
+the acknowledge in through a two-stage synchronizer in ``ring_clk``. Ring edge 1 is the first
+rising edge of ``ring_clk`` after ``clk`` edge 10, or the next one when the acknowledge changes
+within the synchronizer's setup and hold window of that edge. A read of ``STATUS`` that the node
+samples after the accepted write and up to ring edge 5 returns bit 1 set, and one that it
+samples at ring edge 6 or later returns bit 1 clear. Because 10 periods of ``clk`` are shorter than one period of
+``ring_clk``, ring edge 1 is the first or the second rising edge of ``ring_clk`` after ``clk``
+edge 0, so the crossing reads idle from the sixth or the seventh.
+
+Bit 0 of ``STATUS`` shows the configuration copy that the core asks for after every reset,
+independently of bit 1. A crossing that the core had acknowledged before the reset took effect
+may be written once more at the same edges, and reads idle no later than a pending one.
+
 Requests that meet
 ------------------
 
@@ -456,4 +490,5 @@ Requests that meet
    * - Two ring beats in consecutive cycles to this node
      - Answered in order, each in its own cycle
    * - Core reset while a template is written
-     - The template is written again whole after the reset
+     - The template is written again whole after the reset, at the edges given in section
+       Resets

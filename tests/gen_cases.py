@@ -290,8 +290,11 @@ class Case:
     def foreign(self, percent):
         self.op(OP_FOREIGN, 0, percent)
 
-    def core_reset(self, assert_reset, header_in_reset=False):
-        self.op(OP_CORE_RESET, int(assert_reset) | int(header_in_reset) << 1)
+    def core_reset(self, assert_reset, header_in_reset=False, phase=None):
+        """A release with a phase waits for the clk edge that puts a ring_clk edge that
+        share of a clk period (in percent) after clk edge 9 of the release."""
+        self.op(OP_CORE_RESET, int(assert_reset) | int(header_in_reset) << 1 |
+                int(phase is not None) << 2, phase or 0)
 
     def ring_reset(self, assert_reset, group=0, event=0):
         self.op(OP_RING_RESET, int(assert_reset) | group << 8 | event << 16)
@@ -995,6 +998,23 @@ def case_core_reset():
     c.new_mark()
     scenes(1, (11,))
     scenes(3, (10, 11, 12))
+
+    # template writes sent during a core reset, released so that a ring_clk edge falls half a
+    # clk period after the core's acknowledge, then half a period before it, where a write one
+    # cycle early would show
+    c.settle()
+    for slot, phase in ((12, 150), (10, 50)):
+        bits = pulse_template(rng)
+        c.stage_template(bits)
+        c.core_reset(True)
+        c.wait_clk(8)
+        c.send_template(slot)
+        c.core_reset(False, phase=phase)
+        c.poll(3)
+        c.state = c.state.with_template(slot, bits)
+        c.new_mark()
+        scenes(2, (slot,))
+        c.settle()
     c.finish()
     return c
 
