@@ -25,7 +25,9 @@ from random start states.
    * - ``core_reset``
      - A core reset alone in mid-traffic: no handshake during reset, the pass-through and the
        ring unaffected, a header in the first cycle after the release, a template write racing
-       the reset written whole
+       the reset written whole, and two template writes sent during a reset, released at two
+       phases of ``ring_clk``, with ``STATUS`` read on the ring edges that bound the crossing's
+       return to idle
    * - ``ring_reset``
      - A ring reset alone in mid-traffic: the core keeps its configuration, nothing is forwarded
        during the reset, the reset values reach the core, and sixteen trials in which those
@@ -70,24 +72,25 @@ mutants from it. CI runs both on every landing.
    * - Mutants over all modules
      - 29 of 30 caught
    * - Mutants in control logic
-     - 19 of 20 caught
+     - 20 of 20 caught
 
-These figures come from the full sign-off of run 006. Two survivors were examined:
+These figures come from the bench, coverage and mutant steps of the sign-off command on commit
+8efbeff. One control mutant of the draw, in ``hpu_filter``, was proved equivalent and replaced.
+The full sign-off of run 006 gave the same coverage and caught 19 of 20 in control logic. One
+survivor remains:
 
 * ``hpu_peak``, the held zone loaded on ``filt_valid && filt_first`` with ``filt_valid`` stuck
   at 1. The filter forms ``filt_first`` from ``corr_valid && corr_first`` in a shift register
   of the same depth and reset as ``filt_valid``, so the two terms are always equal and no
   output can differ. The sign-off command proved this mutant equivalent in a run of its own, and
-left the proof undecided in run 006, where it ran beside every other check.
-* ``hpu_ring_core``, the core reset of the template request lost. Its only visible effect is
-  the time at which the template crossing returns to idle after a core reset that lands
-  between ``template_done`` and the ring node's first sample of the acknowledge. The template
-  memory, the histograms and the echoes are identical, and the interface sets no time limit on
-  a template crossing, so no check taken from the specification separates it. It stays a
-  survivor.
+  left the proof undecided in run 006, where it ran beside every other check.
 
-A third survivor of the first run, the sequencer's offset sampled later than its gain, is now
-caught by the ``ring_reset`` run.
+Two survivors of earlier runs are now caught. The sequencer's offset sampled later than its
+gain is caught by the ``ring_reset`` run. The core reset of the template request in
+``hpu_ring_core``, a survivor of run 006, is caught by the ``core_reset`` run: with it the
+pending template is written one ``clk`` cycle early after the release, and at the release
+phase where a ``ring_clk`` edge falls between ``clk`` edges 9 and 10, ``STATUS`` reads the
+crossing idle one ring edge before the bound (Vanderhoof-HPU interface, section Resets).
 
 Unit benches
 ------------
@@ -135,7 +138,11 @@ Known gaps
 * ``FRAMING_ERRORS`` never reaches its saturation at 65,535 in the top-level runs. The unit
   bench of the ring node saturates it.
 * The data field of a write's answer is checked only in the unit bench of the ring node.
-* The template crossing has no time limit in the interface, so the testbench only stops
-  waiting after 400 ring cycles.
+* Outside a core reset the template crossing has no time limit in the interface, so the
+  testbench only stops waiting after 400 ring cycles.
+* The testbench sees the template write after a core reset only through the acknowledge, at
+  ``STATUS``. It checks the earliest return to idle only for writes sent during the reset, and
+  for a crossing that the core may have acknowledged before the reset it checks the latest
+  alone.
 * The image bus valid is driven 6% of the time in the workload, which sets the pass-through's
   share of the power figure.
