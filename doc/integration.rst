@@ -282,9 +282,9 @@ that the flow merges, copied unchanged.
    * - ``vanderhoof_hpu.spef``
      - Extracted parasitics of the logical netlist
      - Flat timing
-   * - ``vanderhoof_hpu.sdc``
-     - Functional-mode constraints as the layout tool holds them
-     - Flat timing of the block and its port budgets
+   * - ``vanderhoof_hpu_func.sdc``, ``vanderhoof_hpu_shift.sdc``
+     - Constraints of the functional and the shift mode as the layout tool holds them, one file each
+     - Flat timing of the block and its port budgets in each mode
    * - ``vanderhoof_hpu_pins.txt``
      - Pin, direction, edge, layer and centre of every signal pin
      - Pin planning

@@ -1,7 +1,7 @@
 # Each corner's timing view is written in a session that loads that corner alone. With several
 # corners loaded, every view gets the slow clock-to-output, which would hide hold at the top.
 set view $::env(VIEW)
-set corners [dict get {physical slow ss slow tt typical ff fast} $view]
+set corners [dict get {physical slow func slow shift slow ss slow tt typical ff fast} $view]
 source flow/load.tcl
 read_db $::env(FINAL).odb
 set ::clock_tree_built 1
@@ -9,13 +9,10 @@ set views build/views
 file mkdir $views
 
 if {$view eq "physical"} {
-    source flow/read_constraints.tcl
-
-    # abstract and boundary constraints
+    # abstract
     # Every layer in use is blocked over the whole outline. The top has no reason to route across,
     # since the image bus already passes through the block.
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
-    write_sdc $views/$design.sdc
 
     # netlists
     # The logical netlist leaves out fill and tap cells, which have no function. The physical one
@@ -65,6 +62,14 @@ if {$view eq "physical"} {
     }
     close $table
     puts "pins written: [llength $rows]"
+} elseif {$view in {func shift}} {
+    # boundary constraints of one mode
+    # The port delays count from the register nearest the mean clock arrival, which is measured in
+    # the timed mode, and a session without scenes times one mode only. Each mode is therefore
+    # written in a session of its own.
+    set mode $view
+    source flow/read_constraints.tcl
+    write_sdc -mode $mode $views/${design}_$mode.sdc
 } else {
     read_spef $::env(FINAL).spef
 

@@ -23,14 +23,44 @@ proc layer_boxes {boxes} {
     }]
 }
 
+# side of the outline that a shape touches
+proc edge {shape xmin ymin xmax ymax} {
+    lassign $shape layer x0 y0 x1 y1
+    if {$x0 <= $xmin} {
+        return west
+    } elseif {$y1 >= $ymax} {
+        return north
+    } elseif {$x1 >= $xmax} {
+        return east
+    } elseif {$y0 <= $ymin} {
+        return south
+    }
+    return none
+}
+
 # outline
 set die [$block getDieArea]
 if {$master eq "NULL"} {
     error "the abstract has no macro $design"
 }
-if {[$master getWidth] != [$die dx] || [$master getHeight] != [$die dy]} {
-    fail "outline [$master getWidth] x [$master getHeight] against a die of [$die dx] x [$die dy]"
+set width [$master getWidth]
+set height [$master getHeight]
+if {$width != [$die dx] || $height != [$die dy]} {
+    fail "outline $width x $height against a die of [$die dx] x [$die dy]"
 }
+
+# The die is what the die-area goal of the specification's limits measures.
+set micron [$block getDbUnitsPerMicron]
+set area [expr {double($width) * $height / $micron / $micron}]
+set handle [open signoff/$design.limits.toml]
+set limits [read $handle]
+close $handle
+if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> goal]} {
+    fail "the limits give no die-area goal"
+} elseif {$area > $goal} {
+    fail [format "outline of %.1f um2 over the die-area goal of %s um2" $area $goal]
+}
+puts [format "outline: %.3f x %.3f um, %.1f um2" [expr {double($width) / $micron}] [expr {double($height) / $micron}] $area]
 
 # pins, shape by shape
 set names {}
@@ -51,6 +81,26 @@ foreach term [$block getBTerms] {
     set abstract [layer_boxes [concat {*}[lmap pin [$mterm getMPins] { $pin getGeometry }]]]
     if {$layout ne $abstract} {
         fail "$name differs, [lindex $layout 0] in the layout against [lindex $abstract 0]"
+    }
+
+    # edge and layer of a signal pin
+    if {[$term getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set layout_edges [lsort -unique [lmap shape $layout { edge $shape [$die xMin] [$die yMin] [$die xMax] [$die yMax] }]]
+    set abstract_edges [lsort -unique [lmap shape $abstract { edge $shape 0 0 $width $height }]]
+    if {"none" in $layout_edges} {
+        fail "$name does not reach the die edge in the layout"
+    }
+    if {"none" in $abstract_edges} {
+        fail "$name does not reach the outline in the abstract"
+    } elseif {$abstract_edges ne $layout_edges} {
+        fail "$name is on the [join $abstract_edges {, }] edge in the abstract and on the [join $layout_edges {, }] edge in the layout"
+    }
+    set layout_layers [lsort -unique [lmap shape $layout { lindex $shape 0 }]]
+    set abstract_layers [lsort -unique [lmap shape $abstract { lindex $shape 0 }]]
+    if {$abstract_layers ne $layout_layers} {
+        fail "$name is on [join $abstract_layers {, }] in the abstract and on [join $layout_layers {, }] in the layout"
     }
 }
 foreach mterm [$master getMTerms] {
