@@ -6,8 +6,8 @@ SYNTHESIS = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit -no_splash -threads 8 -log
 export LAYOUT_HOOKS = tools/layout_hooks.tcl
 
-# own checks of the layout and of the timing views: laypnr reads the DEF that each stage writes
-# beside its database, and the Liberty views alone
+# own checks of the layout and read-back of the views: laypnr reads the DEF that each stage writes
+# beside its database, the final netlist with its extraction, and the views
 LAYOUT_CHECK = laypnr -exit -no_splash -threads 8
 
 # synthesis summary: the note with the cell count, the area and the estimated clock
