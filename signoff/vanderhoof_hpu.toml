@@ -10,72 +10,74 @@ gds = "build/flow/6_final.gds"
 # points, 50 um apart, near a quarter and three quarters of its height.
 [power]
 sources.VDD = [
-    ["M9", 7.76, 20.4],
-    ["M9", 7.76, 70.4],
-    ["M9", 18.56, 20.4],
-    ["M9", 18.56, 70.4],
-    ["M9", 29.36, 20.4],
-    ["M9", 29.36, 70.4],
-    ["M9", 40.16, 20.4],
-    ["M9", 40.16, 70.4],
-    ["M9", 50.96, 20.4],
-    ["M9", 50.96, 70.4],
-    ["M9", 61.76, 20.4],
-    ["M9", 61.76, 70.4],
-    ["M9", 72.56, 20.4],
-    ["M9", 72.56, 70.4],
-    ["M9", 83.36, 20.4],
-    ["M9", 83.36, 70.4],
-    ["M9", 94.16, 20.4],
-    ["M9", 94.16, 70.4],
-    ["M9", 104.96, 20.4],
-    ["M9", 104.96, 70.4],
-    ["M9", 115.76, 20.4],
-    ["M9", 115.76, 70.4],
-    ["M9", 126.56, 20.4],
-    ["M9", 126.56, 70.4],
-    ["M9", 137.36, 20.4],
-    ["M9", 137.36, 70.4],
-    ["M9", 148.16, 20.4],
-    ["M9", 148.16, 70.4],
-    ["M9", 158.96, 20.4],
-    ["M9", 158.96, 70.4],
-    ["M9", 169.76, 20.4],
-    ["M9", 169.76, 70.4],
+    ["M9", 7.76, 20.9],
+    ["M9", 7.76, 70.9],
+    ["M9", 18.56, 20.9],
+    ["M9", 18.56, 70.9],
+    ["M9", 29.36, 20.9],
+    ["M9", 29.36, 70.9],
+    ["M9", 40.16, 20.9],
+    ["M9", 40.16, 70.9],
+    ["M9", 50.96, 20.9],
+    ["M9", 50.96, 70.9],
+    ["M9", 61.76, 20.9],
+    ["M9", 61.76, 70.9],
+    ["M9", 72.56, 20.9],
+    ["M9", 72.56, 70.9],
+    ["M9", 83.36, 20.9],
+    ["M9", 83.36, 70.9],
+    ["M9", 94.16, 20.9],
+    ["M9", 94.16, 70.9],
+    ["M9", 104.96, 20.9],
+    ["M9", 104.96, 70.9],
+    ["M9", 115.76, 20.9],
+    ["M9", 115.76, 70.9],
+    ["M9", 126.56, 20.9],
+    ["M9", 126.56, 70.9],
+    ["M9", 137.36, 20.9],
+    ["M9", 137.36, 70.9],
+    ["M9", 148.16, 20.9],
+    ["M9", 148.16, 70.9],
+    ["M9", 158.96, 20.9],
+    ["M9", 158.96, 70.9],
+    ["M9", 169.76, 20.9],
+    ["M9", 169.76, 70.9],
 ]
 sources.VSS = [
-    ["M9", 4.16, 20.4],
-    ["M9", 4.16, 70.4],
-    ["M9", 14.96, 20.4],
-    ["M9", 14.96, 70.4],
-    ["M9", 25.76, 20.4],
-    ["M9", 25.76, 70.4],
-    ["M9", 36.56, 20.4],
-    ["M9", 36.56, 70.4],
-    ["M9", 47.36, 20.4],
-    ["M9", 47.36, 70.4],
-    ["M9", 58.16, 20.4],
-    ["M9", 58.16, 70.4],
-    ["M9", 68.96, 20.4],
-    ["M9", 68.96, 70.4],
-    ["M9", 79.76, 20.4],
-    ["M9", 79.76, 70.4],
-    ["M9", 90.56, 20.4],
-    ["M9", 90.56, 70.4],
-    ["M9", 101.36, 20.4],
-    ["M9", 101.36, 70.4],
-    ["M9", 112.16, 20.4],
-    ["M9", 112.16, 70.4],
-    ["M9", 122.96, 20.4],
-    ["M9", 122.96, 70.4],
-    ["M9", 133.76, 20.4],
-    ["M9", 133.76, 70.4],
-    ["M9", 144.56, 20.4],
-    ["M9", 144.56, 70.4],
-    ["M9", 155.36, 20.4],
-    ["M9", 155.36, 70.4],
-    ["M9", 166.16, 20.4],
-    ["M9", 166.16, 70.4],
+    ["M9", 4.16, 20.9],
+    ["M9", 4.16, 70.9],
+    ["M9", 14.96, 20.9],
+    ["M9", 14.96, 70.9],
+    ["M9", 25.76, 20.9],
+    ["M9", 25.76, 70.9],
+    ["M9", 36.56, 20.9],
+    ["M9", 36.56, 70.9],
+    ["M9", 47.36, 20.9],
+    ["M9", 47.36, 70.9],
+    ["M9", 58.16, 20.9],
+    ["M9", 58.16, 70.9],
+    ["M9", 68.96, 20.9],
+    ["M9", 68.96, 70.9],
+    ["M9", 79.76, 20.9],
+    ["M9", 79.76, 70.9],
+    ["M9", 90.56, 20.9],
+    ["M9", 90.56, 70.9],
+    ["M9", 101.36, 20.9],
+    ["M9", 101.36, 70.9],
+    ["M9", 112.16, 20.9],
+    ["M9", 112.16, 70.9],
+    ["M9", 122.96, 20.9],
+    ["M9", 122.96, 70.9],
+    ["M9", 133.76, 20.9],
+    ["M9", 133.76, 70.9],
+    ["M9", 144.56, 20.9],
+    ["M9", 144.56, 70.9],
+    ["M9", 155.36, 20.9],
+    ["M9", 155.36, 70.9],
+    ["M9", 166.16, 20.9],
+    ["M9", 166.16, 70.9],
+    ["M9", 176.96, 20.9],
+    ["M9", 176.96, 70.9],
 ]
 
 [[mode]]
