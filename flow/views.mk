@@ -32,7 +32,13 @@ $(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
 $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
-views: $(PHYSICAL_VIEWS) $(SDC_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds
+# scan chains in shift order, from scan_in to scan_out, traced through the final netlist
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(STAMPS)/views scripts/scan_chains.py
+	@mkdir -p $(VIEWS)/checks
+	python3 scripts/scan_chains.py $(FINAL).v --report $@ --package $(VIEWS)/checks/scan_chains.sv
+
+views: $(PHYSICAL_VIEWS) $(SDC_VIEWS) $(CORNER_VIEWS) $(VIEWS)/$(DESIGN).spef $(VIEWS)/$(DESIGN).gds \
+    $(VIEWS)/$(DESIGN)_scan_chains.txt
 
 # views read back
 # The abstract is compared with the final DEF. Each timing view is compared at its own corner with
