@@ -6,11 +6,8 @@ once. It is hardened flat in ASAP7 with its five SRAMs inside and is closed at a
 941 ps. Its ports, registers and reset behaviour are specified in the Vanderhoof-HPU interface
 document. This document gives what the SoC team needs to place, connect and time the macro.
 
-Unless a run is named, every figure was read from the views of the layout of run 003 (the RTL of
-commit ``619eaa9`` and the flow through finishing). The final layout of run 006 differs from it
-only by the threshold swaps of leakage recovery, which keep every footprint and wire, so its
-outline, pins and grid are the same. The timing views must be written again with ``make views``
-from the final layout before they are handed over.
+Every figure comes from run 007, ``make signoff`` from a clean checkout, and from the views that
+``make views`` writes from its final layout, unless another run is named.
 
 Macro
 -----
@@ -21,22 +18,24 @@ Macro
    * - Item
      - Value
    * - Outline
-     - 177.336 x 90.72 um (16,088 um2), origin at the south-west corner
+     - 179.280 x 89.640 um (16,070.66 um2), twice as wide as tall, origin at the south-west corner
    * - Standard-cell rows
-     - 173.016 x 86.40 um, 2.16 um inside every edge
+     - 174.960 x 85.320 um, 2.16 um inside the west and east edges, 3.24 um above the south edge
+       and 1.08 um below the north edge
    * - Contents
-     - 32,031 cells and 5 SRAMs, with fill and 2,260 tap cells
-   * - Area in the timing views
-     - 8,339 um2, roughly the cells and SRAMs (8,413 um2) and not the outline
+     - 31,807 cells and 5 SRAMs, with fill and tap cells
    * - Routing blockage
      - The whole outline, M1 to M9
    * - Signal pins
      - 818, on M4, M5 and M6 at the edges
    * - Supply pins
-     - ``VDD`` and ``VSS``, 16 straps each on M9
+     - ``VDD``, 16 straps, and ``VSS``, 17 straps, on M9
 
-The views are given for the macro in its own orientation (R0). The top can't route over the
-block on any metal layer, because the abstract blocks M1 to M9 over the outline.
+The views are given for the macro in its own orientation (R0), which is the orientation in which
+it must be placed, so that the image-bus pins face their neighbours to the west and east. The
+top can't route over the block on any metal layer, because the abstract blocks M1 to M9 over
+the outline. No keep-out is needed beyond the outline: every pin is on the die edge, and the
+top's wires meet it there on the pin's own layer.
 
 Pins
 ----
@@ -76,13 +75,13 @@ east edges. Every pin's layer and centre are listed in ``vanderhoof_hpu_pins.txt
    * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``scan_out``
      - South
      - M5
-     - x 86.364 to 90.396, ``clk`` at 88.668
+     - x 87.324 to 91.356, ``clk`` at 89.628
      - 0.192
    * - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``,
        ``ring_out_data``
      - South
      - M5
-     - x 149.004 to 174.156
+     - x 150.972 to 176.124
      - 0.192
 
 The histogram pins sit over the 16.9 um channel between SRAM banks 1 and 2, the echo pins at the
@@ -92,7 +91,7 @@ Supplies
 --------
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. Both are brought out as straps on M9,
-1.6 um wide, which run from y 2.151 to 88.569 um.
+1.6 um wide, which run from y 3.231 to 88.569 um.
 
 .. list-table::
    :header-rows: 1
@@ -104,15 +103,19 @@ The block has one supply, ``VDD``, and one ground, ``VSS``. Both are brought out
      - 7.76 + 10.8 k, k = 0 to 15
      - 16
    * - ``VSS``
-     - 4.16 + 10.8 k, k = 0 to 15
-     - 16
+     - 4.16 + 10.8 k, k = 0 to 16
+     - 17
 
 The top must connect every strap. Because M9 is blocked elsewhere over the macro, the top's own
 M9 straps must lie on the block's straps with the same centre and width, or reach them from the
 pad layer. Inside the block, the grid has M1 and M2 rails, M5 straps every 5.4 um (2.7 um over
 the SRAMs), M6 straps outside the image-bus band, M7 only where vias to M8 land, and M8 and M9
-straps every 10.8 um. The static drop inside the block was 1.79% (12.5 mV) on ``VDD`` at TT in
-run 006, fed at two points on each M9 strap, and the drop of the top's grid comes on top of it.
+straps every 10.8 um.
+
+The static IR drop was judged with each strap fed at two points, at y 20.9 and 70.9 um (32
+points on ``VDD`` and 34 on ``VSS``), which stand in for the SoC's bumps. The drop was 1.64%
+(11.5 mV, on ``VSS``) in run 007. The drop of the top's grid from the bumps to these points
+comes on top, and the top must repeat the analysis with its real bump positions.
 
 Clocks and resets
 -----------------
@@ -134,48 +137,56 @@ from one clock to the other.
      - 10 ns
      - 440 registers
 
-The clock trees are inside the block, so the top drives each clock pin as one load. The
-insertion delays and pin capacitance below are those of the timing views, at a clock transition
-of 20 ps. The top's clock tree must balance its port registers against them. The timer counts
-the insertion delay into the clock-to-output arcs only while the top's clocks are propagated.
-With ideal clocks, before the top's tree is built, the outputs appear about 180 ps early at SS.
+The clock trees are inside the block, so the top drives each clock pin as one load, with the
+capacitance that the timing views give. The top's clock tree must balance its port registers
+against the block's insertion delay below, which ``check-skew`` measured on the final layout at
+the registers that the ports reach. The timer counts the insertion delay into the
+clock-to-output arcs only while the top's clocks are propagated. With ideal clocks, before the
+top's tree is built, the outputs appear about 200 ps early at SS.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` insertion, min to max (ps)
-     - ``ring_clk`` insertion, min to max (ps)
-     - ``clk`` capacitance (fF)
-     - ``ring_clk`` capacitance (fF)
+     - ``clk`` insertion, mean (ps)
+     - ``clk`` port registers about the mean (ps)
+     - ``ring_clk`` insertion, mean (ps)
+     - ``clk`` and ``ring_clk`` pin capacitance (fF)
    * - SS, 0.63 V, 100 C
-     - 145.8 to 177.2
-     - 78.3 to 89.4
-     - 4.05
-     - 3.79
+     - 217.6
+     - -4.6 to +9.9
+     - 134.3
+     - 6.13 and 6.34
    * - TT, 0.70 V, 25 C
-     - 109.8 to 134.0
-     - 58.9 to 67.7
-     - 4.23
-     - 3.97
+     -
+     -
+     -
+     - 6.31 and 6.52
    * - FF, 0.77 V, 0 C
-     - 88.9 to 109.5
-     - 46.8 to 55.0
-     - 4.51
-     - 4.25
+     - 124.6
+     - -4.0 to +8.1
+     - 74.9
+     - 6.59 and 6.79
+
+The skew check times SS and FF only, on wires estimated from the placement, so the TT row gives
+only the views' capacitance.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low. Each reaches only the clear of its
 reset synchronizer, within 941 ps of the pin, and has no hold requirement. The core
 must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring node 3 of
-``ring_clk`` while ``ring_rst_n`` is low. In functional use ``test_mode`` and ``scan_en`` must be
-held at 0.
+``ring_clk`` while ``ring_rst_n`` is low. The two resets may be released in either order. After
+a core reset alone, ``hist_tready`` rises 22 cycles of ``clk`` after the release. After both, it
+rises once the node has answered the core's copy request with the configuration, 63 cycles
+after the release in the four-state reset check. In functional use ``test_mode`` and
+``scan_en`` must be held at 0.
 
 Port budgets
 ------------
 
-The block was closed with the external delays below, all in ps. They count from the mean arrival
-of the port's clock at the block's own registers, and the minimum delays are 0. The top gets the
-external delay for its side of each port path, and the block uses the rest of the period.
+The block was closed in two modes. In the functional mode (``func``) it was closed with the
+external delays below, all in ps. They count from the mean arrival of the port's clock at the
+block's own registers, and the minimum delays are 0. The top gets the external delay for its
+side of each port path, and the block uses the rest of the period.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +217,12 @@ external delay for its side of each port path, and the block uses the rest of th
      - 5000
      - 5000
 
-The budgets assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every port, a clock
+In the shift mode (``shift``) both clocks run at 10 ns, ``test_mode`` is held at 1, and every
+input and output has an external delay of 0 to 5,000 ps against its chain's clock, ``clk`` for
+chains 0 to 7 and the core ports and ``ring_clk`` for chain 8 and the ring ports. ``scan_en``
+is timed against ``clk`` and reaches the ring chain within one shift period.
+
+The budgets of both modes assume a BUFx4_ASAP7_75t_R driving every input and 5 fF on every port, a clock
 uncertainty of 28 ps for setup and 8 ps for hold, and derates of 0.95 and 1.05 on cells and wires
 (0.90 and 1.10 on the SRAMs, whose models have a typical view only). Two port paths pass logic
 before their register, and both fit their budgets. ``echo_tready`` drives the load enable of the
@@ -214,7 +230,8 @@ echo output register in the same cycle, and ``hist_tvalid`` and ``hist_tlast`` r
 ``hist_tready`` register through a few gates.
 
 The timing views give these arcs at the boundary, at an input transition of 20 ps and a load of
-5 fF. The setup and hold times count from the clock pin.
+5 fF, as the top's timer reports them with the block's clock uncertainty (28 ps for setup, 8 ps
+for hold) and derates applied. The setup and hold times count from the clock pin. ``check-views`` compares each with the block's own timing at the same corner.
 
 .. list-table::
    :header-rows: 1
@@ -224,21 +241,58 @@ The timing views give these arcs at the boundary, at an input transition of 20 p
      - ``hist_tdata[0]`` hold (ps)
      - ``echo_tdata[0]`` clock to output, max (ps)
      - ``echo_tdata[0]`` clock to output, min (ps)
+     - ``img_out_data[0]`` clock to output, max (ps)
    * - SS
-     - 18.9
-     - 54.6
-     - 314.4
-     - 289.0
+     - 49.9
+     - 57.2
+     - 363.0
+     - 296.9
+     - 445.3
    * - TT
-     - -5.2
-     - 53.9
-     - 222.4
-     - 207.9
+     - 24.6
+     - 58.1
+     - 251.3
+     - 209.5
+     - 313.9
    * - FF
-     - -11.5
-     - 54.5
-     - 171.3
-     - 161.9
+     - 16.8
+     - 57.9
+     - 190.1
+     - 160.5
+     - 237.8
+
+Scan
+----
+
+The block has nine scan chains, each from ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 7 hold
+785 or 786 flops each and shift on ``clk``, and chain 8 holds the 438 flops of the ring node and
+shifts on ``ring_clk``. Every scan flop is an SDFH, whose only output is inverted, so a chain
+inverts the data once for each flop and each inverter on its path. The chains were stitched by
+location, so their order follows the placement. ``make views`` writes the order of every chain
+from ``scan_in`` to ``scan_out``, with its length and its number of inversions, into
+``vanderhoof_hpu_scan_chains.txt``.
+
+To shift, ``test_mode`` and ``scan_en`` are held at 1 and both clocks run at up to 100 MHz.
+``test_mode`` makes the resets follow their pins and lets ``scan_en`` open every clock gate. For
+capture, ``scan_en`` falls to 0 with ``test_mode`` still at 1. The scan-shift simulation of the
+final netlist shifts 64 bits through every chain and compares them at ``scan_out``.
+
+SRAM views
+----------
+
+The five SRAMs are the kit's fakeram macros, four ``fakeram_256x64`` histogram banks and one
+``fakeram7_128x64`` template store. Their Liberty views have one typical corner only, and the
+kit has no layout for them. The block therefore carries these estimates:
+
+* Paths into and out of the SRAMs were timed with the typical view at every corner, with a
+  derate of 0.90 and 1.10 on the SRAM cells in place of the 0.95 and 1.05 of the other cells.
+* Their power is the Liberty figure and the specification's estimate of 3.0 mW for each bank and
+  2.0 mW for the template store.
+* The GDS holds the SRAMs as their LEF outlines and pins only, and DRC and LVS take them as
+  black boxes.
+
+Views of the real memories must replace these at the top, and the block's SRAM paths, power and
+IR drop must then be judged again.
 
 Image bus
 ---------
@@ -288,6 +342,9 @@ that the flow merges, copied unchanged.
    * - ``vanderhoof_hpu_pins.txt``
      - Pin, direction, edge, layer and centre of every signal pin
      - Pin planning
+   * - ``vanderhoof_hpu_scan_chains.txt``
+     - Order of the flops of each scan chain, from ``scan_in`` to ``scan_out``
+     - Test pattern generation
    * - ``vanderhoof_hpu.gds``
      - Layout
      - GDS merge
@@ -303,49 +360,47 @@ The platform's extraction rules have one RC corner, so one SPEF serves all three
 SDC names a register clock pin of the block as the reference of its port delays, so it can be
 read only together with the block's netlist.
 
-The views were checked as follows. ``make check-views`` repeats the checks of the abstract and
-of the timing views on the views in ``build/views``. The others were made once, on the views that
-this document describes.
+``make check-views`` reads every view back, and ``make signoff`` runs it after the sign-off
+command together with ``check-views-case``, in which each check must fail on a view spoiled on
+purpose.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Check
-     - Result
+     - Result in run 007
    * - Abstract
-     - Pins, directions, uses and shapes compared with the final DEF, and the outline with its die
-     - 820 pins equal, size equal
-   * - Pin table
-     - Edges against the interface document, image-bus heights on west and east
-     - All edges as specified, all 257 heights equal
+     - Outline against the die and the goal on its area, and every pin's direction, use, edge,
+       layer and shapes against the final DEF
+     - 820 pins equal, outline 179.280 x 89.640 um
    * - Timing views
-     - Read back at each corner, with the arcs above
-     - FF clock to output below TT, TT below SS
-   * - Logical netlist, SPEF, SDC
-     - Timed together at SS and FF
-     - Setup +29.7 ps at SS, hold +5.5 ps at FF, within 3 ps of the flow's own figures
-   * - Physical netlist
-     - Instance count against the DEF
-     - 232,605 in both
-   * - GDS
-     - Top cell and extent
-     - ``vanderhoof_hpu``, 177.336 x 90.72 um
+     - At each corner in a session of its own, the clock to output, setup and hold of ten ports
+       timed on the final netlist and SPEF and then on the view, within 2 ps, and falling from SS
+       to FF
+     - Largest difference 0.40 ps
+   * - SDC of each mode
+     - Read on the logical netlist, with no warning or error
+     - Both modes read, clocks ``clk`` and ``ring_clk``
+   * - Scan chains
+     - Traced in the final netlist; the scan-shift simulation shifts through the same chains
+     - 9 chains, 6,734 flops
 
 Power
 -----
 
-In run 006 the sign-off measured 38.9 mW for the block at TT on the testbench's sustained
-workload, of which the SRAMs drew 29.0 mW.
-The SRAM figures rest on the power tables of the kit's SRAM models, which are estimates and were
-not characterized from a layout. The SRAM share and the total must therefore be taken as
-estimates too.
+The sign-off measured 38.9 mW for the block at TT on the testbench's sustained workload in run
+007, of which the SRAMs drew 29.0 mW and the clock network 3.4 mW. The SRAM figures rest on the
+power tables of the kit's SRAM models and on the estimates above, so the SRAM share and the
+total are estimates too.
 
 Leakage
 -------
 
 Timing is closed with LVT and SLVT cells where they are needed, and the leakage-recovery stage
-then returns every cell to RVT that timing allows. In run 006 it returned 5,599 cells.
+then returns every cell to RVT that timing allows. In run 007 it returned 5,359 cells. The shares
+count the placed standard cells without fill and taps, and the clock network is the tree's
+buffers and the clock gates, which the stage does not touch.
 
 .. list-table::
    :header-rows: 1
@@ -353,15 +408,30 @@ then returns every cell to RVT that timing allows. In run 006 it returned 5,599 
    * - Figure at TT
      - Before recovery
      - After recovery
-   * - SLVT, LVT, RVT share of 32,031 cells
-     - 13.2%, 22.6%, 64.2%
-     - 6.6%, 12.3%, 81.1%
+   * - SLVT, LVT, RVT share of 31,807 cells
+     - 12.1%, 23.4%, 64.5%
+     - 6.7%, 11.9%, 81.3%
    * - Standard-cell leakage
-     - 57.0 uW
-     - 41.6 uW
-   * - With the SRAMs (644.5 uW, an estimate)
-     - 701.5 uW
-     - 686.1 uW
+     - 58.7 uW
+     - 46.9 uW
+   * - Of which the clock network (761 cells)
+     - 15.2 uW
+     - 15.2 uW
+   * - SRAMs, an estimate
+     - 644.5 uW
+     - 644.5 uW
 
 The cells left in SLVT and LVT lie on paths with less than 20 ps of setup slack at SS, or on the
-clock network, which the stage does not touch. Leakage at SS is several times the TT figure.
+clock network. Leakage at SS is several times the TT figure.
+
+What the top must check again
+-----------------------------
+
+* Timing of every port path with the top's clock tree built and propagated, at each corner with
+  that corner's view loaded alone, or flat with the block's netlist and SPEF.
+* Hold on the port paths at FF. The block closed with +6.9 ps of hold slack inside, and flat
+  timing at a top has read a few ps worse than the block alone.
+* The IR drop from the real bumps, through the top's grid, onto the 33 M9 straps.
+* DRC and LVS of the merged GDS with the real SRAM layouts in place of the black boxes.
+* SRAM timing and power with characterized views at every corner.
+* The shift mode against the tester's timing, and pattern generation with the scan-chain file.

@@ -269,9 +269,17 @@ Floorplan
 
 The outline is derived from the synthesized netlist. Every flop counts at the area of its scan
 twin, the macros at their LEF outlines (four 16.72 x 42.0 um banks and one 16.72 x 21.6 um
-template store, 3,170 um2), and the core is sized so that cells and macros fill 54% of it at a
-width of twice its height. The frozen netlist (RTL of commit ``619eaa9``, 4,902.8 um2 of cells
-with scan flops) gives this outline:
+template store, 3,170 um2), and the core is sized so that cells and macros fill 54% of it. The
+die, which is the outline that the SoC places, is twice as wide as it is tall. Its height h
+solves (2h - 2m)(h - 2m) = A for the core area A and a margin m of 2.16 um (eight rows). The
+core height is then rounded to whole rows and the die width to whole sites, so the die ratio is
+exact to within one site.
+
+The SRAMs hang from the top edge of the core, and their M4 pins must lie on the 48 nm M4 tracks,
+so the core top must sit on a multiple of 48 nm. With 316 rows it does so only if four rows of
+margin move from the north edge to the south edge, which also leaves more room for the south
+edge's pins. The frozen netlist (RTL of commit ``619eaa9``, 4,902.8 um2 of cells with scan
+flops) gives this outline:
 
 .. list-table::
    :header-rows: 1
@@ -279,11 +287,15 @@ with scan flops) gives this outline:
    * - Figure
      - Value
    * - Core
-     - 173.016 x 86.400 um (3,204 sites of 0.054 um, 320 rows of 0.270 um), 14,948.58 um2
+     - 174.960 x 85.320 um (3,240 sites of 0.054 um, 316 rows of 0.270 um), 14,927.5872 um2,
+       filled to 54.1%
    * - Die
-     - 177.336 x 90.720 um, with a margin of 2.160 um, 16,087.92192 um2
+     - 179.280 x 89.640 um, 16,070.6592 um2, twice as wide as tall
+   * - Margins
+     - 2.16 um west and east, 3.24 um south, 1.08 um north
 
-Run 001, on the netlist before the freeze, had a core of 172.908 um width.
+The specification's goal on the die area is at most 16,150 um2. Runs 001 to 006 had a die of
+177.336 x 90.720 um, sized with the core at twice its height and equal margins.
 
 .. list-table::
    :header-rows: 1
@@ -294,21 +306,25 @@ Run 001, on the netlist before the freeze, had a core of 172.908 um width.
      - The SRAM row along the top edge of the core, packed to the west: bank 0 (MY), an 8 um pin
        channel, bank 1 (R0), the 16.9 um channel under the histogram pins, bank 2 (MY), an 8 um
        channel, bank 3 (R0) and the template store (MY). Facing pairs of macros share one pin
-       channel. East of the row lie the bank read mux, the sequencer and the pile-up corrector.
+       channel. The input stage and the top of the pile-up corrector fill the histogram
+       channel, and the sequencer sits east of the template store. The rest of the band, east
+       of the row, holds most of the matched filter.
    * - Bus band, y 28.1 to 44.6 um
      - 257 pins on each of the west and east edges at the same heights, bit 0 south, one every
        64 nm on average and alternating between M4 and M6. The M6 pins are 128 nm apart, and the
        M4 pins sit on the 48 nm M4 tracks, 96 or 144 nm apart. The M6 straps stop at the band,
-       whose rails are fed from the M5 straps.
-   * - South band, y 2.2 to 28.1 um
-     - The filter, background, peak search, finalizer and echo FIFO. The echo pins sit at the
-       south-west corner, the ring pins at the south-east corner and the clock, reset and test
-       pins around ``clk`` at mid-south.
+       whose rails are fed from the M5 straps. The pile-up corrector and the pass-through stages
+       share its west half, and the filter its east half.
+   * - South band, y 3.2 to 28.1 um
+     - From west to east, the echo FIFO beside the echo pins, the peak search and finalizer,
+       the background estimator and the ring node beside the ring pins. The clock, reset and
+       test pins sit around ``clk`` at mid-south.
 
-The placer spreads the logic so that the standard-cell density is 40% in the north band, 52% in
-the bus band and 40% in the south band (run 001, ``scripts/band_density.py``). The three
-pass-through stages are not fenced. The placer puts them in order along the bus band, with mean
-positions at x = 50, 65 and 83 um in run 006, and the bus meets its budgets from there.
+The placer spreads the logic so that the standard-cell density is 44% in the north band, 52% in
+the bus band and 38% in the south band (run 007, ``scripts/band_density.py`` on the final DEF).
+The three pass-through stages are not fenced. The placer puts them in order along the bus band,
+with mean positions at x = 49, 65 and 81 um in run 007, and the bus meets its budgets from there.
+The picture of the final layout shows where each unit was placed.
 
 The power grid has M1 and M2 rails, M5 straps every 5.4 um, M6 straps outside the bus band, M7
 straps only where vias to M8 land, and M8 and M9 straps every 10.8 um, with the ``VDD`` and

@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each deciding run of the layout flow has a record in this folder. Setup and hold are those of the
+Each deciding run of the layout flow has a record in this folder. Runs 001 to 006 had a die of
+177.336 x 90.720 um, and run 007 on has the 2:1 die of 179.280 x 89.640 um. Setup and hold are those of the
 functional mode, at SS and FF, from sign-off where it ran and from the flow otherwise. Area is
 the standard-cell area without fill and taps.
 
@@ -71,6 +72,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,243 um2
+   * - 007
+     - ``3a2754d``, clean checkout
+     - full sign-off, PASS
+     - +20.6 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 5,237 um2
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run

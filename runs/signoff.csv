@@ -1,16 +1,16 @@
 name,figure,value
 vanderhoof_hpu,bench_cycles,10549
 vanderhoof_hpu,bench_cycles_per_histogram,520
-vanderhoof_hpu,cell_area_um2,5243.13
-vanderhoof_hpu,core_area_um2,14948.6
-vanderhoof_hpu,die_area_um2,16087.9
+vanderhoof_hpu,cell_area_um2,5237
+vanderhoof_hpu,core_area_um2,14927.6
+vanderhoof_hpu,die_area_um2,16070.7
 vanderhoof_hpu,excepted_endpoints,1927
 vanderhoof_hpu,exceptions,10
-vanderhoof_hpu,hold_slack_ns,0.00667
+vanderhoof_hpu,hold_slack_ns,0.006881
 vanderhoof_hpu,max_delays_ns,10.941
 vanderhoof_hpu,period_ns,0.941
-vanderhoof_hpu,power_mw,38.8609
-vanderhoof_hpu,setup_slack_ns,0.023443
+vanderhoof_hpu,power_mw,38.9294
+vanderhoof_hpu,setup_slack_ns,0.020603
 vanderhoof_hpu,synth_cells,28483
 vanderhoof_hpu,timed_endpoints,36879
-vanderhoof_hpu,wire_length_um,216813
+vanderhoof_hpu,wire_length_um,217646
