@@ -116,8 +116,8 @@ with registers kept:
 
 Beyond 8 taps the coefficients narrow as the taps grow (128 template bits are shared among
 them), so the filter stops growing. The whole design at 8 taps synthesizes to 28,397 cells with
-6,729 registers, places as 30,568 standard cells (run 001) and ends with 32,031 after the
-clock tree, hold repair and routing (run 006). No tap count in the allowed
+6,729 registers, places as 30,568 standard cells (run 001) and ends with 31,807 after the
+clock tree, hold repair and routing (run 007). No tap count in the allowed
 range comes near the estimate of 50,000 placed cells, because the 8-tap filter is already the
 largest. ``TAPS`` therefore stays at the planned 8, and the design is neither padded
 nor cut to meet the estimate.

@@ -76,14 +76,13 @@ mutants from it. CI runs both on every landing.
 
 These figures come from the bench, coverage and mutant steps of the sign-off command on commit
 8efbeff. One control mutant of the draw, in ``hpu_filter``, was proved equivalent and replaced.
-The full sign-off of run 006 gave the same coverage and caught 19 of 20 in control logic. One
-survivor remains:
+The full sign-off of run 007 gave the same figures. One survivor remains:
 
 * ``hpu_peak``, the held zone loaded on ``filt_valid && filt_first`` with ``filt_valid`` stuck
   at 1. The filter forms ``filt_first`` from ``corr_valid && corr_first`` in a shift register
   of the same depth and reset as ``filt_valid``, so the two terms are always equal and no
   output can differ. The sign-off command proved this mutant equivalent in a run of its own, and
-  left the proof undecided in run 006, where it ran beside every other check.
+  left the proof undecided in runs 006 and 007, where it ran beside every other check.
 
 Two survivors of earlier runs are now caught. The sequencer's offset sampled later than its
 gain is caught by the ``ring_reset`` run. The core reset of the template request in
@@ -104,7 +103,8 @@ Own checks
 
 The checks that the sign-off command does not make are in ``scripts/`` with make targets in
 ``scripts/checks.mk``. Each was seen to fail on a bad input of its own in ``tests/cases/``
-(``make NAME-case``).
+(``make NAME-case``). The view checks spoil a copy of the built view instead
+(``make check-views-case``).
 
 .. list-table::
    :header-rows: 1
@@ -126,9 +126,14 @@ The checks that the sign-off command does not make are in ``scripts/`` with make
      - Clock latency and skew over every register and SRAM clock pin, and the port registers'
        distance from the mean arrival
    * - ``report-leakage``
-     - Leakage at TT and the threshold-voltage shares
+     - Leakage at TT by threshold voltage, of the clock network and of the SRAM estimates, before
+       and after leakage recovery
    * - ``check-floorplan``
-     - Utilization, keep-outs, pin sides, bus heights, macro orientation, chains and layers
+     - Utilization, die ratio and margins, keep-outs, pin sides, bus heights, macro orientation,
+       chains and layers
+   * - ``check-views``
+     - The abstract against the final DEF, each timing view against the block's own timing at
+       its corner, and each boundary SDC read on the netlist with no warning
 
 Known gaps
 ----------

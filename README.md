@@ -111,6 +111,6 @@ every generated file and is not committed.
 | `flow/` | layout stages in OpenROAD Tcl, GDS merge and views |
 | `scripts/` | the project's own checks |
 | `tools/` | synthesis script, tool command lines and tool notes |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `runs/` | table and records of the deciding runs, and the recorded sign-off figures |
 | `doc/` | plan, interface, integration, design review and verification |
