@@ -81,6 +81,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,237 um2
+   * - 008
+     - ``48409e4`` (``v1.0``), clean checkout
+     - full sign-off and release run, PASS
+     - +20.6 ps
+     - 0
+     - +6.9 ps
+     - 0
+     - 0
+     - 5,237 um2
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run
