@@ -461,9 +461,9 @@ the acknowledge in through a two-stage synchronizer in ``ring_clk``. Ring edge 1
 rising edge of ``ring_clk`` after ``clk`` edge 10, or the next one when the acknowledge changes
 within the synchronizer's setup and hold window of that edge. A read of ``STATUS`` that the node
 samples after the accepted write and up to ring edge 5 returns bit 1 set, and one that it
-samples at ring edge 6 or later returns bit 1 clear. Because 10 periods of ``clk`` are shorter than one period of
-``ring_clk``, ring edge 1 is the first or the second rising edge of ``ring_clk`` after ``clk``
-edge 0, so the crossing reads idle from the sixth or the seventh.
+samples at ring edge 6 or later returns bit 1 clear. Because 10 periods of ``clk`` are shorter
+than one period of ``ring_clk``, ring edge 1 is the first or the second rising edge of
+``ring_clk`` after ``clk`` edge 0, so the crossing reads idle from the sixth or the seventh.
 
 Bit 0 of ``STATUS`` shows the configuration copy that the core asks for after every reset,
 independently of bit 1. A crossing that the core had acknowledged before the reset took effect
