@@ -2,10 +2,11 @@ Vanderhoof-HPU interface
 ========================
 
 Vanderhoof-HPU takes one dTOF histogram per zone on an AXI4-Stream input, corrects it for pile-up,
-correlates it with a pulse template and sends the four strongest echoes of the zone on an
-AXI4-Stream output. Configuration and templates arrive over the SoC's daisy-chained register
+correlates it with a pulse template and sends the strongest echoes of the zone, at most four or
+the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over the SoC's daisy-chained register
 ring. An ambient-image bus crosses the block unchanged. This document gives everything that is
-seen at the ports and in the registers. The formats and the arithmetic are defined in the plan
+seen at the ports and in the registers of release 1.1, which adds the echo limit. Section Release
+1.0 lists what the earlier release lacks. The formats and the arithmetic are defined in the plan
 (Vanderhoof-HPU plan, sections Formats and Processing).
 
 Top level
@@ -256,15 +257,20 @@ reserved in the echo FIFO.
      - Peak bin, 0 to 1023
    * - ``echo_tdata[56:50]``
      - Sub-bin offset, two's complement, in 1/64 bin, -32 to +32
-   * - ``echo_tdata[63:57]``
+   * - ``echo_tdata[58:57]``
+     - Limit tag: 4 - L, with L the echo limit of the echo's histogram
+   * - ``echo_tdata[63:59]``
      - Zero
    * - ``echo_tuser[15:0]``
      - Zone index from the header
    * - ``echo_tlast``
      - High on the last echo of the zone
 
-A zone sends zero to four echoes, strongest first, so the order gives the rank. A zone with no
-echo above its threshold sends no beat. Zones leave in the order in which their histograms
+A zone sends zero to L echoes, strongest first, so the order gives the rank. Of the n echoes
+above its threshold it sends the first min(L, n), with ``echo_tlast`` on the last one sent. A
+zone with no echo above its threshold sends no beat. The limit tag changes with the first beat
+made under a new limit, so the formatter can tell where a new limit took effect. At L = 4 the
+tag is zero and the stream is that of release 1.0. Zones leave in the order in which their histograms
 arrived. The distance of an echo is d = c0/2 x (bin + offset/64) x t_bin, with t_bin the
 sensor's bin width, and is computed downstream.
 
@@ -309,9 +315,9 @@ value.
      - Node number
 
 A write answered with status retry has changed nothing and must be sent again. A write with
-status 2 changes nothing. A write to a read-only register or to an unknown address, and a read
-of ``TEMPLATE_WRITE`` or of an unknown address, are answered with status 2, and a read answered
-so returns data 0. The answer to a write returns the write data unchanged. Reserved register
+status 2 changes nothing. A write to a read-only register or to an unknown address, a write of a value out of range
+(section Echo limit), and a read of ``TEMPLATE_WRITE`` or of an unknown address, are answered
+with status 2, and a read answered so returns data 0. The answer to a write returns the write data unchanged. Reserved register
 bits read as zero.
 
 .. list-table:: Registers
@@ -337,6 +343,11 @@ bits read as zero.
      - RW
      - 0
      - [31:0] threshold offset, unsigned
+   * - 0x03
+     - ``ECHO_LIMIT``
+     - RW
+     - 4
+     - [2:0] echo limit L, 1 to 4: echoes sent per zone at most
    * - 0x04 to 0x07
      - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA3``
      - RW
@@ -361,16 +372,33 @@ bits read as zero.
 Configuration
 ~~~~~~~~~~~~~
 
-A write to ``GAIN`` or ``OFFSET`` updates the register and sends the whole configuration (both
-registers) to the core. If the configuration crossing is still busy with an earlier one, the
+``GAIN``, ``OFFSET`` and ``ECHO_LIMIT`` form the configuration. A write to any of them updates
+the register and sends the whole configuration (all three registers) to the core. If the configuration crossing is still busy with an earlier one, the
 write is answered with status retry and the register keeps its value. The crossing stays busy
 from the write until the core has taken the values and the handshake has returned to idle,
 which takes at most 12 cycles of ``ring_clk``.
 
-The core samples gain and offset when it starts a histogram, and the histogram's threshold uses
-those values. A configuration that arrives in mid-histogram therefore applies from the next
-histogram that starts, and never to part of one. Which histogram is the first to use it depends
+The core samples gain, offset and echo limit when it starts a histogram, and the histogram's
+threshold and echo count use those values. A configuration that arrives in mid-histogram
+therefore applies from the next histogram that starts, and never to part of one. Which histogram is the first to use it depends
 on the arrival time: the order between a configuration write and a histogram start is free.
+
+Echo limit
+~~~~~~~~~~
+
+``ECHO_LIMIT`` sets L, the largest number of echoes that a zone sends. The value written is
+bits 2:0 of the write data, and bits 31:3 are ignored. A value of 1 to 4 is taken as any
+configuration write is: it is answered retry while the configuration crossing is busy, and
+otherwise updates the register and starts a transfer. A value of 0 or of 5 to 7 is answered with
+status 2 whether or not the crossing is busy, and changes neither the register nor the core.
+A read returns L in bits 2:0.
+
+A histogram takes the L of its start and keeps it to its last echo, although the next
+histogram may start before the echoes of this one are written. Every echo beat carries 4 - L
+of its own histogram in ``echo_tdata[58:57]``. When firmware lowers L, histograms that started
+before the change still arrive with the old tag, up to the eight beats that the echo FIFO and
+the output register hold and the histograms still in process. The first beat with the new tag
+marks the switch.
 
 Templates
 ~~~~~~~~~
@@ -420,7 +448,7 @@ release is synchronous. In test mode (``test_mode`` high) each domain's reset fo
    * - After release
      - The core asks the ring node for a copy of the configuration. ``hist_tready`` rises only
        when it has arrived.
-     - The node sends its reset values (gain 1.0, offset 0) to the core.
+     - The node sends its reset values (gain 1.0, offset 0, echo limit 4) to the core.
    * - Unaffected
      - Image pass-through, ring node
      - Image pass-through, core
@@ -431,6 +459,13 @@ being written into the template memory when the core reset was asserted is writt
 after the release, because the ring node still holds its request. A ring reset during a
 configuration or template crossing leaves the core's values unchanged until the node's next
 transfer.
+
+The echo limit follows the same rules as gain and offset. After a core reset alone, the core's
+limit is 4 until the copy from the node arrives, and since no histogram starts before that,
+every histogram after the reset uses the node's ``ECHO_LIMIT``. After a ring reset alone,
+``ECHO_LIMIT`` reads 4 from the first access after the release, while the core keeps its limit
+until it takes the node's transfer of the reset values. Histograms that start before then use
+the old limit, and later ones use 4.
 
 The core must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring node 3
 of ``ring_clk`` while ``ring_rst_n`` is low.
@@ -481,8 +516,10 @@ Requests that meet
      - Never interleaved. The histogram uses the old or the new template whole, order free.
    * - Ring write while its crossing is busy
      - Answered retry, nothing changed, not lost if resent
-   * - Configuration change while a histogram is in process
+   * - Configuration change, echo limit included, while a histogram is in process
      - Applies from the next histogram start, order against a start free
+   * - Echo limit change while echoes of earlier histograms wait
+     - They leave with their own limit and tag, never with the new one
    * - Histogram header with no free buffer
      - ``hist_tready`` low until a buffer is free, nothing dropped
    * - Echo backpressure
@@ -492,3 +529,17 @@ Requests that meet
    * - Core reset while a template is written
      - The template is written again whole after the reset, at the edges given in section
        Resets
+
+Release 1.0
+-----------
+
+Release 1.0 is the same design without the echo limit. In it:
+
+* address 0x03 is unknown, so a read returns data 0 and a write changes nothing, both with
+  status 2;
+* every zone sends up to four echoes, and ``echo_tdata[63:57]`` is always zero;
+* the configuration that crosses to the core is gain and offset alone.
+
+A release 1.0 echo stream is the release 1.1 stream with L = 4, so firmware that never writes
+``ECHO_LIMIT`` sees no difference between the two.
+

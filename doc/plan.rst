@@ -80,7 +80,8 @@ because D[i] <= 0 also satisfies c[i] >= D[i]. For a peak the denominator of o i
 |y[n+1] - y[n-1]| never exceeds it, so the clamp only guards the format. trunc rounds toward zero.
 
 The four strongest peaks are kept, ranked by y[n]. On equal y[n] the earlier bin ranks first. A
-kept peak with y[n] > T becomes an echo, strongest first. The distance of an echo is
+kept peak with y[n] > T becomes an echo, strongest first. Of these, the first L are sent, with L the echo limit that
+the histogram sampled at its start (1 to 4, section Release 1.1). The distance of an echo is
 d = c0/2 x (n + o/64) x t_bin, where t_bin is the sensor's bin width.
 
 Sizing
@@ -370,3 +371,46 @@ Full scan with nine chains: eight in ``clk``, balanced, and one in ``ring_clk``.
 a domain or ends on a synchronizer's first stage. Flops are swapped to scan flops after the
 floorplan and stitched by location after the first global placement. Every register bank with
 an enable sits behind a clock gate, whose test enable is ``scan_en``.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the echo limit L, set over the ring in ``ECHO_LIMIT``, so that the point-cloud
+formatter in its high-frame-rate mode gets at most one or two echoes a zone. Its behaviour at the
+ports and in the registers is in the Vanderhoof-HPU interface document (sections Echo output,
+Echo limit and Resets). Release 1.0 is signed off and handed over, so 1.1 is made as a
+functional ECO on the routed 1.0 database. The 1.0 RTL, testbench, constraints and flow stay as
+released, and the ECO's RTL, testbench, model and test changes are patches in ``eco/``.
+
+Function in the units
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - Ring node
+     - ``ECHO_LIMIT`` register, 3 bits, reset 4, checked on a write (1 to 4 taken, others
+       answered with status 2). Its value joins gain and offset in the configuration crossing's
+       hold registers, loaded at the same transfer start.
+   * - Core side of the ring
+     - The core's copy of the limit, reset to 4 and loaded with gain and offset.
+   * - Read sequencer
+     - Samples the limit with gain and offset at the start.
+   * - Pile-up corrector, filter, peak search
+     - Carry the limit beside the zone index, loaded where the zone is loaded.
+   * - Finalizer
+     - Holds the limit beside the zone, writes the first min(L, n) echoes, marks the last one
+       written, and returns 4 minus the echoes written. The start still reserves four entries.
+   * - Echo FIFO and port
+     - Entries and the output register carry the two tag bits, ``echo_tdata[58:57]``.
+
+The limit travels with the histogram at every stage boundary because a histogram starts four
+cycles after the last pair of the one before, while the peak list of that one reaches the
+finalizer at least 16 cycles later. A limit held only in the sequencer would be replaced before
+
+The echo FIFO depth, the credit count and the schedule do not change, so the throughput stays
+at 520 cycles per histogram for every L. Ports, pins, outline and the image bus do not change
+either.
+
