@@ -409,6 +409,7 @@ Function in the units
 The limit travels with the histogram at every stage boundary because a histogram starts four
 cycles after the last pair of the one before, while the peak list of that one reaches the
 finalizer at least 16 cycles later. A limit held only in the sequencer would be replaced before
+the finalizer used it.
 
 The echo FIFO depth, the credit count and the schedule do not change, so the throughput stays
 at 520 cycles per histogram for every L. Ports, pins, outline and the image bus do not change
