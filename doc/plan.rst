@@ -404,12 +404,48 @@ Function in the units
      - Holds the limit beside the zone, writes the first min(L, n) echoes, marks the last one
        written, and returns 4 minus the echoes written. The start still reserves four entries.
    * - Echo FIFO and port
-     - Entries and the output register carry the two tag bits, ``echo_tdata[58:57]``.
+     - No change. Bits 58:57 of the entries and of the output register already exist as
+       registers in release 1.0, where they hold zero, and now carry the tag.
 
 The limit travels with the histogram at every stage boundary because a histogram starts four
 cycles after the last pair of the one before, while the peak list of that one reaches the
 finalizer at least 16 cycles later. A limit held only in the sequencer would be replaced before
-the finalizer used it.
+the finalizer used it. Inside the core the limit is carried as its tag 4 - L, two bits, and
+only the ring node's register holds L itself.
+
+.. list-table:: Registers added
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Loaded with
+   * - ``u_ring.limit``
+     - 3
+     - ``ring_clk``
+     - a write of 1 to 4 to ``ECHO_LIMIT``, reset to 4
+   * - ``u_ring.cross_config_limit_tag``
+     - 2
+     - ``ring_clk``
+     - ``cross_config_gain``, at a transfer start
+   * - ``u_ring_core.config_limit_tag``
+     - 2
+     - ``clk``
+     - ``config_gain``, reset to 0 (L = 4)
+   * - ``u_sequencer.pair_limit_tag``
+     - 2
+     - ``clk``
+     - ``pair_zone``, at a start
+   * - ``u_pileup.corr_limit_tag``, ``u_filter.filt_limit_tag``, ``u_peak.limit_tag``,
+       ``u_finalize.limit_tag``
+     - 2 each
+     - ``clk``
+     - the zone register of the same unit
+
+These are 17 flops, 5 in ``ring_clk`` and 12 in ``clk``. Of the existing registers, only these
+change their next state: the finalizer's ``keep[3:1]`` (ranks from L on are not kept) and
+``echo_word[58:57]`` (the tag), the ring node's ``config_pending`` (a limit write starts a
+transfer) and the bits of ``ring_out_data`` that answer address 0x03.
 
 The echo FIFO depth, the credit count and the schedule do not change, so the throughput stays
 at 520 cycles per histogram for every L. Ports, pins, outline and the image bus do not change
