@@ -22,3 +22,9 @@ EQUIVALENCE_JOBS = tools/eqcheck_synthesis.yaml tools/eqcheck_layout.yaml
 # netlist simulation: Poppy in four states from X, with the cells' specify blocks off. The name
 # of the bench's top module follows the command.
 SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --top
+
+# ECO: eqcheck compares the released layout with the new synthesis, and its report gives the
+# points that differ
+ECO_POINTS = python3 tools/eco_points.py
+ECO_POINTS_JOB = tools/eqcheck_eco_points.yaml
+ECO_LAYOUT_JOB = tools/eqcheck_eco_layout.yaml
