@@ -201,3 +201,4 @@ clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) build/signoff
 
 include flow/views.mk
+include eco/eco1.mk
