@@ -26,9 +26,67 @@ read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_def $::env(DEF)
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# parasitics
+# A routed layout is timed on its own extraction. The estimate from placement serves only the
+# layouts that have none, and a SPEF that is named must be read, or the check fails.
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+if {$spef eq ""} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "parasitics estimated from placement"
+} else {
+    if {![file isfile $spef] || ![file readable $spef]} {
+        puts "check_skew: SPEF $spef not found"
+        exit 1
+    }
+    if {[catch {read_spef $spef} message]} {
+        puts "check_skew: SPEF $spef not read: $message"
+        exit 1
+    }
+
+    # A SPEF of another netlist reads without error and leaves the nets bare, so every driver in
+    # the clock network must have parasitics. The report lists each bare driver after its count.
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set counts 0
+    set expected 0
+    set listed 0
+    set bare {}
+    foreach line [split $annotation \n] {
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $name -> count]} {
+            incr counts
+            incr expected $count
+            continue
+        }
+        incr listed
+        set driver [get_pins -quiet $name]
+        if {![llength $driver]} {
+            set driver [get_ports -quiet $name]
+        }
+        if {![llength $driver]} {
+            puts "check_skew: unparsed line of the annotation report: $line"
+            exit 1
+        }
+        if {[llength [get_property $driver clocks]]} {
+            lappend bare $name
+        }
+    }
+    if {$counts != 2 || $listed != $expected} {
+        puts "check_skew: annotation report not understood, $listed drivers listed of $expected"
+        exit 1
+    }
+    if {[llength $bare]} {
+        puts "check_skew: SPEF $spef leaves [llength $bare] clock drivers without parasitics, such as [lindex $bare 0]"
+        exit 1
+    }
+    set parasitics "parasitics read from $spef"
+}
+
 # the arrival queries below read the timing graph without updating it
 sta::find_timing_cmd 1
 set block [ord::get_db_block]
@@ -123,7 +181,7 @@ foreach term [$block getBTerms] {
     }
 }
 
-puts "check_skew: $corner corner, parasitics estimated from placement"
+puts "check_skew: $corner corner, $parasitics"
 set sinks 0
 foreach clock {clk ring_clk} {
     set buffers [tree_cells $clock]

@@ -2,6 +2,7 @@ CHECKS = build/checks
 NETLIST ?= build/flow/2_place.v
 CHECK_DEF ?= build/flow/2_place.def
 SKEW_DEF ?= build/flow/3_cts.def
+SKEW_SPEF ?=
 
 .PHONY: scan-shift scan-shift-case reset-x reset-x-case check-utilization check-utilization-case \
     check-vt check-vt-case report-vt check-skew check-skew-case report-leakage report-leakage-case
@@ -75,18 +76,23 @@ check-vt-case:
 	! python3 scripts/check_vt.py tests/cases/bad_cells.def
 
 # clock latency and skew at the slow and fast corners
+# A routed layout is timed on the extraction given in SKEW_SPEF, which serves both corners. Without
+# one the wires are estimated from placement.
 check-skew: $(SKEW_DEF)
 	@mkdir -p $(CHECKS)
 	@status=0; for corner in SS FF; do \
 	    log=$(CHECKS)/skew_$$corner.log; \
-	    DEF=$(SKEW_DEF) CORNER=$$corner $(LAYOUT_CHECK) -log $$log scripts/check_skew.tcl > /dev/null || status=1; \
-	    sed -n '/^check_skew: .* corner/,$$p' $$log; \
+	    DEF=$(SKEW_DEF) SPEF=$(SKEW_SPEF) CORNER=$$corner $(LAYOUT_CHECK) -log $$log scripts/check_skew.tcl \
+	        > /dev/null || status=1; \
+	    sed -n '/^check_skew: /,$$p' $$log; \
 	done; exit $$status
 
-# the placed design has ideal clocks and no tree
+# the placed design has ideal clocks and no tree, and the second run names a SPEF that is absent
 check-skew-case:
 	! $(MAKE) --no-print-directory check-skew SKEW_DEF=build/flow/2_place.def
 	grep "clk has no clock tree" $(CHECKS)/skew_SS.log
+	! $(MAKE) --no-print-directory check-skew SKEW_DEF=build/flow/2_place.def SKEW_SPEF=tests/cases/absent.spef
+	grep "SPEF tests/cases/absent.spef not found" $(CHECKS)/skew_SS.log
 
 # leakage at TT with the Vt shares, before and after leakage recovery where both are given
 LEAKAGE_DEFS ?= $(CHECK_DEF)
