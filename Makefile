@@ -137,12 +137,13 @@ check-floorplan-case:
 
 # sign-off of the final layout, then the project's own checks on it
 FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def \
-    LEAKAGE_DEFS="$(FLOW)/5_final.def $(FLOW)/6_final.def"
+    SKEW_SPEF=$(FLOW)/6_final.spef LEAKAGE_DEFS="$(FLOW)/5_final.def $(FLOW)/6_final.def"
 
 signoff: gds
 	$(SIGNOFF) --out build/signoff/full -j 8
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
 	    report-leakage check-views check-views-case
+	$(MAKE) --no-print-directory signoff-eco1
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
@@ -195,10 +196,11 @@ bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
-    check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case
+    check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
+    eco1-bench eco1-equivalence-synthesis
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) build/signoff
 
 include flow/views.mk
 include eco/eco1.mk

@@ -8,7 +8,7 @@ ECO1_BENCH_PATCH = $(wildcard eco/bench.patch)
 ECO1_START = $(FLOW)/6_final
 
 .PHONY: eco1-source eco1-synth eco1-points eco1-patch eco1-place eco1-scan eco1-route eco1-finish eco1-gds \
-    eco1-equivalence eco1-checks eco1
+    eco1-equivalence eco1-equivalence-synthesis eco1-checks eco1 eco1-bench eco1-views signoff-eco1
 
 # eco1_stage STAGE SCRIPT [SETTINGS] runs one Tcl stage of the ECO, with its log beside its database
 eco1_stage = @mkdir -p $(ECO1_FLOW); $(3) $(LAYOUT) $(ECO1_FLOW)/$(1).log $(2) > /dev/null \
@@ -160,32 +160,42 @@ ECO1_EQUIVALENCE = $(ECO1)/equivalence
 eco1_prove = cd $$(realpath $(ECO1_EQUIVALENCE)/$(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
     || { tail -3 run.log; exit 1; }; tail -1 run.log | cut -c1-160
 
-$(ECO1_STAMPS)/equivalence: $(ECO1_FLOW)/6_final.odb FORCE
-	$(call stamp,$(ECO1_RTL) $(ECO1_SYNTH)/$(DESIGN).v $(ECO1_FLOW)/6_final.odb flow/functional_netlist.tcl \
-	    $(firstword $(EQUIVALENCE_JOBS)) $(ECO_LAYOUT_JOB),$(REFERENCE) $(EQUIVALENCE))
-$(ECO1_EQUIVALENCE)/pass: $(ECO1_STAMPS)/equivalence
-	rm -rf $(ECO1_EQUIVALENCE)
-	mkdir -p $(ECO1_EQUIVALENCE)/synthesis/inputs $(ECO1_EQUIVALENCE)/layout/inputs
+$(ECO1_STAMPS)/equivalence_synthesis: $(ECO1_SYNTH)/$(DESIGN).v FORCE
+	$(call stamp,$(ECO1_RTL) $(ECO1_SYNTH)/$(DESIGN).v flow/functional_netlist.tcl \
+	    $(firstword $(EQUIVALENCE_JOBS)),$(REFERENCE) $(EQUIVALENCE))
+$(ECO1_EQUIVALENCE)/synthesis/pass: $(ECO1_STAMPS)/equivalence_synthesis
+	rm -rf $(ECO1_EQUIVALENCE)/synthesis
+	mkdir -p $(ECO1_EQUIVALENCE)/synthesis/inputs
 	$(REFERENCE) -o $(ECO1_EQUIVALENCE)/synthesis/inputs/reference.v $(ECO1_RTL) > $(ECO1_EQUIVALENCE)/reference.log 2>&1
 	cp -r $(ECO1_SYNTH)/hints $(ECO1_EQUIVALENCE)/synthesis/inputs/hints
 	$(call eco1_stage,functional_synthesis,flow/functional_netlist.tcl,\
 	    NETLIST=$(ECO1_SYNTH)/$(DESIGN).v FUNCTIONAL=$(ECO1_EQUIVALENCE)/synthesis/inputs/synthesized.v)
+	$(call job_file,$(firstword $(EQUIVALENCE_JOBS)),$(ECO1_EQUIVALENCE)/synthesis/job.yaml)
+	$(call eco1_prove,synthesis)
+	@touch $@
+
+$(ECO1_STAMPS)/equivalence_layout: $(ECO1_EQUIVALENCE)/synthesis/pass $(ECO1_FLOW)/6_final.odb FORCE
+	$(call stamp,$(ECO1_EQUIVALENCE)/synthesis/inputs/synthesized.v $(ECO1_FLOW)/6_final.odb \
+	    flow/functional_netlist.tcl $(ECO_LAYOUT_JOB),$(EQUIVALENCE))
+$(ECO1_EQUIVALENCE)/layout/pass: $(ECO1_STAMPS)/equivalence_layout
+	rm -rf $(ECO1_EQUIVALENCE)/layout
+	mkdir -p $(ECO1_EQUIVALENCE)/layout/inputs
 	$(call eco1_stage,functional_final,flow/functional_netlist.tcl,\
 	    NETLIST=$(ECO1_FLOW)/6_final.odb FUNCTIONAL=$(ECO1_EQUIVALENCE)/layout/inputs/placed.v)
 	cp $(ECO1_EQUIVALENCE)/synthesis/inputs/synthesized.v $(ECO1_EQUIVALENCE)/layout/inputs/
-	$(call job_file,$(firstword $(EQUIVALENCE_JOBS)),$(ECO1_EQUIVALENCE)/synthesis/job.yaml)
 	$(call job_file,$(ECO_LAYOUT_JOB),$(ECO1_EQUIVALENCE)/layout/job.yaml)
-	$(call eco1_prove,synthesis)
 	$(call eco1_prove,layout)
 	@touch $@
 
-eco1-equivalence: $(ECO1_EQUIVALENCE)/pass
+# CI proves the patched synthesis alone, since it builds no routed layout
+eco1-equivalence-synthesis: $(ECO1_EQUIVALENCE)/synthesis/pass
+eco1-equivalence: $(ECO1_EQUIVALENCE)/layout/pass
 
 eco1: eco1-gds eco1-equivalence eco1-checks
 
 # the project's own checks on the layout of the ECO, with their results under build/eco1/checks
 ECO1_CHECKS = CHECKS=$(ECO1)/checks NETLIST=$(ECO1_FLOW)/6_final.v CHECK_DEF=$(ECO1_FLOW)/6_final.def \
-    SKEW_DEF=$(ECO1_FLOW)/6_final.def LEAKAGE_DEFS="$(ECO1_FLOW)/5_final.def $(ECO1_FLOW)/6_final.def" \
+    SKEW_DEF=$(ECO1_FLOW)/6_final.def SKEW_SPEF=$(ECO1_FLOW)/6_final.spef LEAKAGE_DEFS="$(ECO1_FLOW)/5_final.def $(ECO1_FLOW)/6_final.def" \
     RESET_NETLISTS="$(ECO1_SYNTH)/$(DESIGN).v $(ECO1_FLOW)/6_final.v"
 
 eco1-checks: $(ECO1_FLOW)/6_final.gds
@@ -194,3 +204,21 @@ eco1-checks: $(ECO1_FLOW)/6_final.gds
 	    > /dev/null || { tail -20 $(ECO1)/checks/check_floorplan.log; exit 1; }
 	@tail -1 $(ECO1)/checks/check_floorplan.log
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) scan-shift reset-x check-utilization check-vt check-skew report-leakage
+
+# hand-off views of the ECO layout, built and read back as those of 1.0
+ECO1_VIEWS = VIEWS=$(ECO1)/views FINAL=$(ECO1_FLOW)/6_final STAMPS=$(ECO1_STAMPS)
+
+eco1-views: $(ECO1_FLOW)/6_final.gds
+	$(MAKE) --no-print-directory $(ECO1_VIEWS) check-views check-views-case
+
+# sign-off of the ECO layout, then the project's own checks and the views
+SIGNOFF_ECO1 = signoff run signoff/$(DESIGN)_eco1.toml
+
+signoff-eco1: eco1
+	$(SIGNOFF_ECO1) --out build/signoff/eco1 -j 8
+	$(MAKE) --no-print-directory eco1-checks eco1-views
+
+# testbench of the patched RTL, with coverage and mutants, for CI
+eco1-bench: $(ECO1)/patched
+	$(SIGNOFF_ECO1) --only lock,design,bench,coverage,mutants --out build/signoff/eco1_bench
+
