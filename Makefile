@@ -197,7 +197,7 @@ bench:
 
 ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) build/signoff

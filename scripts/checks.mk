@@ -5,7 +5,8 @@ SKEW_DEF ?= build/flow/3_cts.def
 SKEW_SPEF ?=
 
 .PHONY: scan-shift scan-shift-case reset-x reset-x-case check-utilization check-utilization-case \
-    check-vt check-vt-case report-vt check-skew check-skew-case report-leakage report-leakage-case
+    check-vt check-vt-case report-vt check-skew check-skew-case report-leakage report-leakage-case \
+    prove-peak-mutant prove-peak-mutant-case
 
 # cell models
 # The platform models only the RVT cells, so the LVT and SLVT cells get renamed copies.
@@ -110,3 +111,24 @@ report-leakage: $(LEAKAGE_DEFS)
 report-leakage-case:
 	! $(MAKE) --no-print-directory report-leakage CHECK_DEF=tests/cases/no_cells.def
 	grep "no standard cells" $(CHECKS)/leakage_no_cells.log
+
+# The mutant of hpu_peak that loads the zone on filt_first alone, without filt_valid, changes no
+# output, because the filter's filt_first implies its filt_valid in every state after a reset. The
+# equivalence checker left the whole design undecided, so the invariant is proved on the filter
+# by k-induction.
+FORMAL = build/formal
+
+prove-peak-mutant:
+	@mkdir -p $(FORMAL)
+	sby -f -d $(FORMAL)/filter_first tests/formal/filter_first.sby > $(FORMAL)/filter_first.log 2>&1 \
+	    || { tail -5 $(FORMAL)/filter_first.log; exit 1; }
+	@grep "successful proof by k-induction" $(FORMAL)/filter_first.log
+
+# a filter whose first tag ignores corr_valid breaks the invariant
+prove-peak-mutant-case:
+	@mkdir -p $(FORMAL)/case/rtl
+	sed 's/corr_valid && corr_first}/corr_first}/' rtl/hpu_filter.v > $(FORMAL)/case/rtl/hpu_filter.v
+	! cmp -s rtl/hpu_filter.v $(FORMAL)/case/rtl/hpu_filter.v
+	sed 's|^rtl/hpu_filter.v|$(FORMAL)/case/rtl/hpu_filter.v|' tests/formal/filter_first.sby > $(FORMAL)/case/filter_first.sby
+	! sby -f -d $(FORMAL)/case/run $(FORMAL)/case/filter_first.sby > $(FORMAL)/case/run.log 2>&1
+	grep "failed assertion filter_first_check" $(FORMAL)/case/run.log
