@@ -206,17 +206,17 @@ eco1-checks: $(ECO1_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO1_CHECKS) scan-shift reset-x check-utilization check-vt check-skew report-leakage
 
 # hand-off views of the ECO layout, built and read back as those of 1.0
-ECO1_VIEWS = VIEWS=$(ECO1)/views FINAL=$(ECO1_FLOW)/6_final STAMPS=$(ECO1_STAMPS)
+ECO1_VIEWS = VIEWS=$(ECO1)/views FINAL=$(ECO1_FLOW)/6_final VIEWS_STAMP=$(ECO1_STAMPS)/views
 
 eco1-views: $(ECO1_FLOW)/6_final.gds
 	$(MAKE) --no-print-directory $(ECO1_VIEWS) check-views check-views-case
 
-# sign-off of the ECO layout, then the project's own checks and the views
+# sign-off of the ECO layout, after its build and own checks, then its views
 SIGNOFF_ECO1 = signoff run signoff/$(DESIGN)_eco1.toml
 
 signoff-eco1: eco1
 	$(SIGNOFF_ECO1) --out build/signoff/eco1 -j 8
-	$(MAKE) --no-print-directory eco1-checks eco1-views
+	$(MAKE) --no-print-directory eco1-views
 
 # testbench of the patched RTL, with coverage and mutants, for CI
 eco1-bench: $(ECO1)/patched

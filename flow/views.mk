@@ -1,5 +1,6 @@
 # hand-off views of the final layout, in build/views
 VIEWS = build/views
+VIEWS_STAMP = $(STAMPS)/views
 FINAL = $(FLOW)/6_final
 MODES = func shift
 CORNER_VIEWS = $(foreach process,ss tt ff,$(VIEWS)/$(DESIGN)_$(process).lib)
@@ -8,32 +9,32 @@ PHYSICAL_VIEWS = $(addprefix $(VIEWS)/$(DESIGN),.lef .v _physical.v _pins.txt)
 
 .PHONY: views
 
-run_view = @mkdir -p $(VIEWS); VIEW=$(1) FINAL=$(FINAL) $(LAYOUT) $(VIEWS)/$(1).log flow/views.tcl > /dev/null \
+run_view = @mkdir -p $(VIEWS); VIEW=$(1) VIEWS=$(VIEWS) FINAL=$(FINAL) $(LAYOUT) $(VIEWS)/$(1).log flow/views.tcl > /dev/null \
     || { tail -20 $(VIEWS)/$(1).log; exit 1; }
 
-$(STAMPS)/views: $(FINAL).odb FORCE
+$(VIEWS_STAMP): $(FINAL).odb FORCE
 	$(call stamp,$(FINAL).odb $(FINAL).spef $(COMMON) flow/views.tcl,$(LAYOUT))
 
-$(PHYSICAL_VIEWS) &: $(STAMPS)/views
+$(PHYSICAL_VIEWS) &: $(VIEWS_STAMP)
 	$(call run_view,physical)
 
 # boundary constraints, one session for each mode
-$(VIEWS)/$(DESIGN)_%.sdc: $(STAMPS)/views
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS_STAMP)
 	$(call run_view,$*)
 
 # timing views, one session for each corner
-$(VIEWS)/$(DESIGN)_%.lib: $(STAMPS)/views
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS_STAMP)
 	$(call run_view,$*)
 
 # One extraction serves every corner, because the platform's extraction rules have one corner.
-$(VIEWS)/$(DESIGN).spef: $(STAMPS)/views
+$(VIEWS)/$(DESIGN).spef: $(VIEWS_STAMP)
 	cp $(FINAL).spef $@
 
 $(VIEWS)/$(DESIGN).gds: $(FINAL).gds
 	cp $< $@
 
 # scan chains in shift order, from scan_in to scan_out, traced through the final netlist
-$(VIEWS)/$(DESIGN)_scan_chains.txt: $(STAMPS)/views scripts/scan_chains.py
+$(VIEWS)/$(DESIGN)_scan_chains.txt: $(VIEWS_STAMP) scripts/scan_chains.py
 	@mkdir -p $(VIEWS)/checks
 	python3 scripts/scan_chains.py $(FINAL).v --report $@ --package $(VIEWS)/checks/scan_chains.sv
 

@@ -5,7 +5,7 @@ set corners [dict get {physical slow func slow shift slow ss slow tt typical ff 
 source flow/load.tcl
 read_db $::env(FINAL).odb
 set ::clock_tree_built 1
-set views build/views
+set views $::env(VIEWS)
 file mkdir $views
 
 if {$view eq "physical"} {
