@@ -451,3 +451,38 @@ The echo FIFO depth, the credit count and the schedule do not change, so the thr
 at 520 cycles per histogram for every L. Ports, pins, outline and the image bus do not change
 either.
 
+ECO
+~~~
+
+The 1.0 RTL, testbench, constraints and flow scripts are not changed, and ``make signoff`` still
+rebuilds the 1.0 database first, from synthesis to GDS, and signs it off. The ECO then runs on
+that database, in stages that each save a database under ``build/eco1``:
+
+#. The 1.0 sources are copied and patched with ``eco/rtl.patch`` and ``eco/bench.patch``, and
+   the vectors are generated again from the patched model.
+#. The patched RTL is synthesized with the 1.0 script.
+#. The points of the new synthesis that differ from the 1.0 final netlist are found by an
+   equivalence run with the registers paired by name, and the points whose fan-in reaches a new
+   register are added from the netlist.
+#. The fan-in cones of these points are copied into the 1.0 final database, cut at register
+   outputs, input ports, SRAM outputs and tie cells. Register names match between the two
+   netlists, and the copied gates and nets are prefixed ``eco1_``. Each new flop is an SDFH and
+   hangs on the 1.0 clock gate that serves the registers of its enable, or on a leaf of its
+   clock's tree where it has none. Logic left without a load is removed. The patched netlist is
+   proved equal to the new synthesis before the stage ends.
+#. The new cells are placed with every other cell locked.
+#. New ``clk`` flops join the eight ``clk`` chains at their nearest gaps, shared out so that the
+   chains end within one flop of each other, and ``ring_clk`` flops join the ring chain.
+#. The patch is routed and extracted, the whole design is timed on that extraction in both modes
+   at both corners, and every failing endpoint is repaired, hold in ``shift`` included. The
+   repaired nets are routed again.
+#. Fill, extraction and the leakage recovery of new and resized cells by the rule of 1.0, then
+   the GDS.
+
+The sign-off configuration of the ECO, ``eco1``, has the same limits as the block. Its
+``[frozen]`` table holds the ports, pins, pin order, outline, placement and clock tree of the
+1.0 final layout. Its exceptions are only what those items report on a correct ECO: the 1.0
+cells that the patch removed, and the new flops, which the clock tree reports as new sinks.
+Goals on added, removed and resized cells and on rerouted nets bound the rest, set a little
+above the figures of the trial run (run 009).
+
