@@ -140,6 +140,7 @@ FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=
     SKEW_SPEF=$(FLOW)/6_final.spef LEAKAGE_DEFS="$(FLOW)/5_final.def $(FLOW)/6_final.def"
 
 signoff: gds
+	sha256sum $(FLOW)/6_final.def
 	$(SIGNOFF) --out build/signoff/full -j 8
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
 	    report-leakage check-views check-views-case

@@ -215,6 +215,7 @@ eco1-views: $(ECO1_FLOW)/6_final.gds
 SIGNOFF_ECO1 = signoff run signoff/$(DESIGN)_eco1.toml
 
 signoff-eco1: eco1
+	sha256sum $(ECO1_START).def $(ECO1_FLOW)/6_final.def
 	$(SIGNOFF_ECO1) --out build/signoff/eco1 -j 8
 	$(MAKE) --no-print-directory eco1-views
 
