@@ -130,3 +130,63 @@ that covers it.
      - The ring side holds the crossing data in registers without reset, loaded only when the
        request is low and the acknowledge has been seen low.
      - ``ring_reset`` during a configuration transfer.
+
+Release 1.1
+-----------
+
+The plan of release 1.1, the echo limit made as an ECO on the routed 1.0 database, was reviewed
+in the same way before the change was made. Its findings are numbered 16 to 20 in that review
+and keep those numbers here, apart from the 1.0 rows above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - Histogram k starts with L = 1, firmware writes L = 4, and histogram k+1 starts four
+       cycles after the last pair of k and reloads the sequencer's context. The peak list of k
+       reaches the finalizer at least 16 cycles later, so zone k leaves with up to four echoes.
+     - high
+     - L travels beside the zone index at every stage boundary, as the tag 4 - L.
+     - ``limit_changes``: limit writes racing histogram starts in sustained traffic, each zone
+       checked against the model with the L of its own start.
+   * - 17
+     - New flops on their nearest chain make one ``clk`` chain 789 flops long against 786 and
+       785, so the floorplan and scan check fails on the ECO layout.
+     - high
+     - New ``clk`` flops are shared out so that the eight chains end within one flop of each
+       other, each inserted at the nearest point of its chain, and hold is repaired on the new
+       scan connections in ``shift``.
+     - Floorplan and scan check and the scan shift simulation on the ECO layout (run 010).
+   * - 18
+     - The sign-off's frozen placement compares start cells only and its clock tree only its own
+       cells, so an except list that names new gates or in-place resizes matches nothing and
+       fails a correct ECO.
+     - medium
+     - The except list names only what those items report: removed start cells, resized cells
+       that moved, new flops and clock gates, resized clock buffers. Goals bound the rest.
+     - Sign-off ``frozen`` and ``goals`` of the eco1 configuration (run 010).
+   * - 19
+     - The incremental router also moves neighbouring wires and clock trunks, so an untouched
+       path with +6.9 ps of hold at FF or +20.6 ps of setup at SS can fail, and a repair of
+       the touched paths alone never sees it.
+     - medium
+     - The whole design is timed after the incremental route, in both modes at both corners,
+       and every failing endpoint is repaired. The goal on rerouted nets comes from a trial run.
+     - Run record of the ECO with slack before and after by mode and corner, and sign-off
+       ``slack`` of the eco1 configuration (run 010).
+   * - 20
+     - Firmware writes L = 1, sees the crossing idle and switches the formatter, while
+       histograms started at L = 4 are still in process or wait in the echo FIFO under
+       backpressure, and overflow the formatter.
+     - medium
+     - Every echo beat carries 4 - L of its own histogram in ``echo_tdata[58:57]``, zero at
+       L = 4, so the 1.0 stream is unchanged.
+     - ``limit_changes``: a limit change under long ``echo_tready`` backpressure, every beat's
+       tag equal to its histogram's L.
+

@@ -7,7 +7,60 @@ once. It is hardened flat in ASAP7 with its five SRAMs inside and is closed at a
 document. This document gives what the SoC team needs to place, connect and time the macro.
 
 Every figure comes from run 007, ``make signoff`` from a clean checkout, and from the views that
-``make views`` writes from its final layout, unless another run is named.
+``make views`` writes from its final layout, unless another run is named. Section Release 1.1
+gives what that release changes.
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of the routed 1.0 database that adds the echo limit (Vanderhoof-HPU
+interface, sections Echo output and Echo limit). For the integrator it changes three things:
+
+* one ring register, ``ECHO_LIMIT`` at address 0x03, reset value 4;
+* ``echo_tdata[58:57]`` carries 4 - L of the echo's histogram, and is zero at L = 4, where the
+  echo stream is that of release 1.0 beat for beat;
+* a zone sends at most L echoes, which the formatter sets to what it can buffer.
+
+Ports, pins, pin order, outline, blockage, supply straps and port budgets do not change, and
+the sign-off's frozen check holds the ports, pins, pin order, outline, placement and clock tree
+against the 1.0 final layout. A macro placed for 1.0 therefore takes 1.1 in the same place with
+the same top-level routes. Firmware that never writes ``ECHO_LIMIT`` sees no difference.
+
+The views of release 1.1 come from the ECO's final layout, written by ``make eco1-views`` into
+``build/eco1/views`` under the same file names as those of 1.0 (section Views). The netlists,
+SPEF, timing views, scan-chain file and GDS differ from 1.0, and the abstract and pin file are
+the same. These figures of 1.1 differ from those below, all from run 010:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+   * - Placed cells
+     - 31,807
+     - 32,053
+   * - Scan chains 0 to 7, chain 8
+     - 785 to 786, 438
+     - 787 to 788, 443
+   * - Setup at SS, func and shift
+     - +20.6 ps, +592.1 ps
+     - +20.7 ps, +592.1 ps
+   * - Hold at FF
+     - +6.9 ps
+     - +7.6 ps
+   * - ``clk`` skew at SS and FF, on extraction
+     - 18.7 ps, 12.0 ps
+     - 20.6 ps, 13.3 ps
+   * - Vt shares, SLVT, LVT, RVT
+     - 6.7%, 11.9%, 81.3%
+     - 6.8%, 11.8%, 81.3%
+   * - Standard-cell leakage at TT
+     - 46.9 uW
+     - 47.33 uW
+   * - Power at TT
+     - 38.9 mW
+     - 38.9 mW
 
 Macro
 -----

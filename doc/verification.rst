@@ -79,10 +79,12 @@ These figures come from the bench, coverage and mutant steps of the sign-off com
 The full sign-off of run 007 gave the same figures. One survivor remains:
 
 * ``hpu_peak``, the held zone loaded on ``filt_valid && filt_first`` with ``filt_valid`` stuck
-  at 1. The filter forms ``filt_first`` from ``corr_valid && corr_first`` in a shift register
-  of the same depth and reset as ``filt_valid``, so the two terms are always equal and no
-  output can differ. The sign-off command proved this mutant equivalent in a run of its own, and
-  left the proof undecided in runs 006 and 007, where it ran beside every other check.
+  at 1 (mutant 3 of the draw over all modules). The filter forms ``filt_first`` from
+  ``corr_valid && corr_first`` in a shift register of the same depth and reset as
+  ``filt_valid``, so the two terms are always equal and no output can differ. The sign-off
+  command proved this mutant equivalent in a run of its own, and left the proof undecided in
+  runs 006 and 007, where it ran beside every other check. It is now settled by the proof
+  below.
 
 Two survivors of earlier runs are now caught. The sequencer's offset sampled later than its
 gain is caught by the ``ring_reset`` run. The core reset of the template request in
@@ -90,6 +92,32 @@ gain is caught by the ``ring_reset`` run. The core reset of the template request
 pending template is written one ``clk`` cycle early after the release, and at the release
 phase where a ``ring_clk`` edge falls between ``clk`` edges 9 and 10, ``STATUS`` reads the
 crossing idle one ring edge before the bound (Vanderhoof-HPU interface, section Resets).
+
+Proof of the ``hpu_peak`` mutant
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant is not equal to ``hpu_peak`` as a module, because at its own ports ``filt_first``
+can rise with ``filt_valid`` low. It is equal inside the design, where the filter drives both.
+The equivalence checker was run on the whole design from reset, with the released RTL against
+the RTL with the mutated ``hpu_peak``, both lowered to gates, in mode ``reset``, and ended
+undecided after 18 minutes::
+
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1100 s
+
+Its diagnosis named the missing fact, that ``u_filter.stage_first[5]`` implies
+``u_filter.stage_valid[5]``. That invariant is proved instead on ``hpu_filter`` alone, with
+every input free and a reset in the first cycle, by k-induction in SymbiYosys
+(``tests/formal/filter_first.sby``, ``make prove-peak-mutant``)::
+
+    SBY [build/formal/filter_first] summary: successful proof by k-induction.
+    SBY [build/formal/filter_first] DONE (PASS, rc=0)
+
+With ``filt_first`` implying ``filt_valid``, ``filt_valid && filt_first`` equals ``filt_first``
+in every state that the design reaches, so the mutant changes no output. The same proof fails
+on a filter whose first tag ignores ``corr_valid`` (``make prove-peak-mutant-case``), and CI runs
+both. In the full sign-off of run 010 the command's own proof also found
+this mutant equivalent and replaced it, so the 1.0 figures read 30 of 30 over all modules, with
+one other mutant proved equivalent.
 
 Unit benches
 ------------
@@ -151,3 +179,90 @@ Known gaps
   alone.
 * The image bus valid is driven 6% of the time in the workload, which sets the pass-through's
   share of the power figure.
+
+Release 1.1
+-----------
+
+The testbench, model and vector generator of release 1.1 are the released ones with the patch
+``eco/bench.patch``, which make applies to a copy under ``build/eco1`` beside the RTL patch. The
+patched generator writes every 1.0 case again, byte for byte, but for ``ring``, whose two probes
+of an unknown address moved from 0x03, now ``ECHO_LIMIT``, to 0x0D and 0x0E. The model sends
+the first L echoes of each zone and puts 4 - L in ``echo_tdata[58:57]``. The patched bench also
+checks that the answer to every write carries the write data unchanged, which closes the third
+gap below for release 1.1, and reads its cases from ``build/eco1/tests/cases``.
+
+Two runs are added to the ten of release 1.0, which all pass unchanged at L = 4, so the 1.1
+echo stream is the 1.0 stream beat for beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``limits``
+     - L = 1, 2, 3 and 4, each in sustained traffic and bit-exact against the model, with one
+       zone without an echo at each limit. Writes of 0 and of 5 to 7, some with upper bits set,
+       answered with status 2 whether or not the crossing is busy, read back and seen to change
+       no echo. A write answered retry while the crossing is busy, then sent again and taking
+       effect. Bits 31:3 ignored, ``STATUS`` bit 0 set by a limit write, ``GAIN`` answered retry
+       during a limit transfer, a limit write not held up by a busy template crossing. The
+       throughput at L = 1 and L = 4 (``FIGURE cycles_per_histogram_limit_1`` and ``_limit_4``,
+       520 each, against 544).
+   * - ``limit_changes``
+     - 23 limit writes racing histogram starts in sustained traffic, each zone checked against
+       the model with the L of its own start, and a write well after a start leaving that
+       histogram its old limit. A limit change under long ``echo_tready`` backpressure (the FIFO
+       full at L = 4 for 3,000 cycles, then L = 1 and L = 3 with ready high a tenth of the time),
+       every beat and its tag from one whole limit. A core reset alone in mid-traffic at L = 2,
+       with a header in the first cycle after the release and later zones at L = 2, and a limit
+       write just before a second core reset. A ring reset alone in mid-traffic at L = 3 during a
+       limit transfer, with a read of ``ECHO_LIMIT`` sent in the first ring cycle after the
+       release (checked against 4 where the node answers it), a later read giving 4, and later
+       zones at L = 4. A template write accepted during a core reset, whose
+       staging registers are rewritten before the release, still writes its first template.
+
+The sign-off command runs the twelve runs on the patched RTL, on the patched synthesis and on
+the ECO's final netlist, and measures coverage and mutants in the eco1 configuration. These
+figures come from its full run in run 010, and CI runs the bench, coverage and mutants of eco1
+on every landing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+   * - Lines
+     - 99.8% (662 of 663)
+   * - Branches
+     - 98.7% (306 of 310)
+   * - Mutants over all modules
+     - 30 of 30 caught
+   * - Mutants in control logic
+     - 20 of 20 caught, one other proved equivalent and replaced
+   * - Gate-level runs
+     - 24 of 24, each from three random starts and from all ones
+
+What coverage misses is what it misses in release 1.0: the ``test_mode`` arms of ``hpu_reset``
+and two arms of the sequencer's template write. Only one mutant of the draw falls in the new
+logic, so the bench patch was also run against faults planted by hand in the limit logic of a
+stand-in copy of the RTL: the limit taken from the sequencer's context, the tag formed at the
+port from the current limit, values 5 to 7 accepted, a refused value answered retry while busy,
+reservations leaked by a cut zone or a zone without echoes, ``echo_tlast`` missing on a cut
+zone, the limit not reset by a ring reset, the core's copy without the limit, and a busy
+template crossing holding up a limit write. Each made ``limits`` or ``limit_changes`` fail. Two
+more draws of mutants (``--seed 2`` and ``3``) left eight survivors, all in 1.0 logic, and one
+of them, a template hold register loaded outside a template write, now fails
+``limit_changes``.
+
+The other seven survivors of those two draws have no test yet and stand as known gaps:
+
+* stage 1 of the ring reset synchronizer;
+* the finalizer's credit compare at rank 3, which changes no port value because three echoes
+  are always written by then;
+* the bit-5 compare of the offset divider, which shows only at an offset of +32 or -32 after an
+  earlier echo;
+* a bit of the sequencer's step counter, not analysed;
+* the background estimator's ``pair_last`` input, not analysed;
+* bit 7 of ``FRAMING_ERRORS``, which the top-level runs never count up to;
+* the ``test_mode`` arm of ``hpu_reset``, which no functional run drives.
+

@@ -90,6 +90,28 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,237 um2
+   * - 009
+     - ``5fb4647`` and uncommitted ECO stages
+     - ECO of release 1.1 to GDS, sign-off of logic, layout and timing
+     - +20.7 ps
+     - 0
+     - +7.6 ps
+     - 0
+     -
+     - 5,264 um2
+   * - 010
+     - ``9ad9924``, clean checkout
+     - full sign-off, 1.0 PASS, eco1 FAIL on ``record`` alone, then eco1 PASS with ``--record``
+     - +20.7 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 5,264 um2
+
+Rows 009 on give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
+database. Their overflow is that of the incremental global route of the patch and the repair,
+which added none to the one gcell edge that 1.0 left one track over its adjusted capacity.
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run

@@ -14,3 +14,20 @@ vanderhoof_hpu,setup_slack_ns,0.020603
 vanderhoof_hpu,synth_cells,28483
 vanderhoof_hpu,timed_endpoints,36879
 vanderhoof_hpu,wire_length_um,217646
+vanderhoof_hpu_eco1,bench_cycles,10549
+vanderhoof_hpu_eco1,bench_cycles_per_histogram,520
+vanderhoof_hpu_eco1,bench_cycles_per_histogram_limit_1,520
+vanderhoof_hpu_eco1,bench_cycles_per_histogram_limit_4,520
+vanderhoof_hpu_eco1,cell_area_um2,5264.44
+vanderhoof_hpu_eco1,core_area_um2,14927.6
+vanderhoof_hpu_eco1,die_area_um2,16070.7
+vanderhoof_hpu_eco1,excepted_endpoints,1954
+vanderhoof_hpu_eco1,exceptions,10
+vanderhoof_hpu_eco1,hold_slack_ns,0.007579
+vanderhoof_hpu_eco1,max_delays_ns,10.941
+vanderhoof_hpu_eco1,period_ns,0.941
+vanderhoof_hpu_eco1,power_mw,38.9372
+vanderhoof_hpu_eco1,setup_slack_ns,0.020694
+vanderhoof_hpu_eco1,synth_cells,28348
+vanderhoof_hpu_eco1,timed_endpoints,36970
+vanderhoof_hpu_eco1,wire_length_um,220815
