@@ -98,14 +98,10 @@ Proof of the ``hpu_peak`` mutant
 
 The mutant is not equal to ``hpu_peak`` as a module, because at its own ports ``filt_first``
 can rise with ``filt_valid`` low. It is equal inside the design, where the filter drives both.
-The equivalence checker was run on the whole design from reset, with the released RTL against
-the RTL with the mutated ``hpu_peak``, both lowered to gates, in mode ``reset``, and ended
-undecided after 18 minutes::
-
-    Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 1100 s
-
-Its diagnosis named the missing fact, that ``u_filter.stage_first[5]`` implies
-``u_filter.stage_valid[5]``. That invariant is proved instead on ``hpu_filter`` alone, with
+The equivalence checker was run on the whole design from reset, the released RTL against the
+RTL with the mutated ``hpu_peak``, and ended undecided after 18 minutes. Its settings and its
+verdict are in the tool notes (Tools, section Equivalence). Its diagnosis named the missing
+fact, that ``u_filter.stage_first[5]`` implies ``u_filter.stage_valid[5]``. That invariant is proved instead on ``hpu_filter`` alone, with
 every input free and a reset in the first cycle, by k-induction in SymbiYosys
 (``tests/formal/filter_first.sby``, ``make prove-peak-mutant``)::
 

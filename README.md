@@ -37,7 +37,7 @@ database were built and read back on that build once the view stage wrote them b
 Release 1.0 is commit `48409e4`, tagged `v1.0`, signed off in run 008. It stays buildable: its
 RTL, bench, constraints and layout stages are unchanged (the view stage only gained its output
 folder as a setting), and `make signoff` rebuilds and signs off its database first, which run
-010 did again, with the final DEF and the recorded figures of run 008.
+010 did again, with the recorded figures of run 008.
 
 | Target | Specification | Release 1.1 | State |
 |---|---|---|---|
