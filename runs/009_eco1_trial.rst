@@ -1,10 +1,14 @@
 Run 009: release 1.1, trial of the ECO
 ======================================
 
-The ECO of release 1.1 run on the rebuilt 1.0 database (run 008's layout, final DEF byte for
-byte the same), with ``eco/rtl.patch`` of commit ``5fb4647`` and the ECO stages of the working
-tree just before commit ``3255af1``. It set the goals and the ``[frozen]`` exceptions of the
-eco1 configuration. The whole ECO, from the patched synthesis to GDS, took 3 min 7 s.
+The ECO of release 1.1 run on the rebuilt 1.0 database, with ``eco/rtl.patch`` of commit
+``5fb4647`` and the ECO stages of the working tree just before commit ``3255af1``. It set the
+goals and the ``[frozen]`` exceptions of the eco1 configuration. The whole ECO, from the
+patched synthesis to GDS, took 3 min 7 s. Its start and result were the same files as in run
+010::
+
+    3d07152bb8ddaea4c77f1f2d91436f6677dbee625299f3151dad709c26552524  build/flow/6_final.def
+    71073ee44601c574cd021dd9e37d309e8eb931bf96d1314bd70fd7d5ff34e36b  build/eco1/flow/6_final.def
 
 Points and cones
 ----------------
@@ -31,7 +35,9 @@ registers::
    * - 17 new registers
      - The limit, its held crossing copy and the tag at each stage
 
-Every new flop shares the 1.0 clock gate of its enable, found through the registers that
+No changed state register brought a large cone: the 29 points together copied 310 cells, so
+the cell figures below, and the goals set from them, come from this cone copy and not from an
+estimate. Every new flop shares the 1.0 clock gate of its enable, found through the registers that
 synthesis put behind the same enable, so no clock gate was added. The copied cones hold 310
 cells with 251 leaves, and the sweep removed 81 cells of the 1.0 layout left without a load: the
 1.0 cones of the changed registers, among them the two tie cells that held the tag bits at
