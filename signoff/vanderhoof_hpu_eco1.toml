@@ -167,7 +167,7 @@ except = [
     "u_sequencer.pair_limit_tag*", "u_pileup.corr_limit_tag*", "u_filter.filt_limit_tag*",
     "u_peak.limit_tag*", "u_finalize.limit_tag*",
 ]
-reason = "functional ECO of release 1.1: the echo limit per zone"
+reason = "functional ECO of release 1.1, the echo limit per zone: the listed cells of the 1.0 layout are the cones of the changed registers and the tie cells of the tag bits, which the patch left without a load and removed; the listed flops are the 17 new registers of the limit, its held crossing copy and its tag, which the clock tree reports as new sinks"
 
 # bounds a little above the trial run of the ECO (327 added, 81 removed, 6 resized, 821 nets)
 [[goal]]
