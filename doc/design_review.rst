@@ -162,7 +162,8 @@ and keep those numbers here, apart from the 1.0 rows above.
      - New ``clk`` flops are shared out so that the eight chains end within one flop of each
        other, each inserted at the nearest point of its chain, and hold is repaired on the new
        scan connections in ``shift``.
-     - Floorplan and scan check and the scan shift simulation on the ECO layout (run 010).
+     - Floorplan and scan check and the scan shift simulation on the ECO layout (runs 010 and
+       011).
    * - 18
      - The sign-off's frozen placement compares start cells only and its clock tree only its own
        cells, so an except list that names new gates or in-place resizes matches nothing and
@@ -170,7 +171,7 @@ and keep those numbers here, apart from the 1.0 rows above.
      - medium
      - The except list names only what those items report: removed start cells, resized cells
        that moved, new flops and clock gates, resized clock buffers. Goals bound the rest.
-     - Sign-off ``frozen`` and ``goals`` of the eco1 configuration (run 010).
+     - Sign-off ``frozen`` and ``goals`` of the eco1 configuration (runs 010 and 011).
    * - 19
      - The incremental router also moves neighbouring wires and clock trunks, so an untouched
        path with +6.9 ps of hold at FF or +20.6 ps of setup at SS can fail, and a repair of
@@ -179,7 +180,7 @@ and keep those numbers here, apart from the 1.0 rows above.
      - The whole design is timed after the incremental route, in both modes at both corners,
        and every failing endpoint is repaired. The goal on rerouted nets comes from a trial run.
      - Run record of the ECO with slack before and after by mode and corner, and sign-off
-       ``slack`` of the eco1 configuration (run 010).
+       ``slack`` of the eco1 configuration (runs 010 and 011).
    * - 20
      - Firmware writes L = 1, sees the crossing idle and switches the formatter, while
        histograms started at L = 4 are still in process or wait in the echo FIFO under

@@ -29,7 +29,8 @@ the same top-level routes. Firmware that never writes ``ECHO_LIMIT`` sees no dif
 The views of release 1.1 come from the ECO's final layout, written by ``make eco1-views`` into
 ``build/eco1/views`` under the same file names as those of 1.0 (section Views). The netlists,
 SPEF, timing views, scan-chain file and GDS differ from 1.0, and the abstract and pin file are
-the same. These figures of 1.1 differ from those below, all from run 010:
+the same. These figures of 1.1 differ from those below, all from run 011 (run 010 gave the
+same):
 
 .. list-table::
    :header-rows: 1

@@ -1,13 +1,13 @@
 Vanderhoof-HPU interface
 ========================
 
-Vanderhoof-HPU takes one dTOF histogram per zone on an AXI4-Stream input, corrects it for pile-up,
-correlates it with a pulse template and sends the strongest echoes of the zone, at most four or
-the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over the SoC's daisy-chained register
-ring. An ambient-image bus crosses the block unchanged. This document gives everything that is
-seen at the ports and in the registers of release 1.1, which adds the echo limit. Section Release
-1.0 lists what the earlier release lacks. The formats and the arithmetic are defined in the plan
-(Vanderhoof-HPU plan, sections Formats and Processing).
+Vanderhoof-HPU takes one dTOF histogram per zone on an AXI4-Stream input, corrects it for
+pile-up, correlates it with a pulse template and sends the strongest echoes of the zone, at most
+four or the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over
+the SoC's daisy-chained register ring. An ambient-image bus crosses the block unchanged. This
+document gives everything that is seen at the ports and in the registers of release 1.1, which
+adds the echo limit. Section Release 1.0 lists what the earlier release lacks. The formats and
+the arithmetic are defined in the plan (Vanderhoof-HPU plan, sections Formats and Processing).
 
 Top level
 ---------
@@ -270,9 +270,9 @@ A zone sends zero to L echoes, strongest first, so the order gives the rank. Of 
 above its threshold it sends the first min(L, n), with ``echo_tlast`` on the last one sent. A
 zone with no echo above its threshold sends no beat. The limit tag changes with the first beat
 made under a new limit, so the formatter can tell where a new limit took effect. At L = 4 the
-tag is zero and the stream is that of release 1.0. Zones leave in the order in which their histograms
-arrived. The distance of an echo is d = c0/2 x (bin + offset/64) x t_bin, with t_bin the
-sensor's bin width, and is computed downstream.
+tag is zero and the stream is that of release 1.0. Zones leave in the order in which their
+histograms arrived. The distance of an echo is d = c0/2 x (bin + offset/64) x t_bin, with t_bin
+the sensor's bin width, and is computed downstream.
 
 Image bus pass-through
 ----------------------
@@ -315,10 +315,10 @@ value.
      - Node number
 
 A write answered with status retry has changed nothing and must be sent again. A write with
-status 2 changes nothing. A write to a read-only register or to an unknown address, a write of a value out of range
-(section Echo limit), and a read of ``TEMPLATE_WRITE`` or of an unknown address, are answered
-with status 2, and a read answered so returns data 0. The answer to a write returns the write data unchanged. Reserved register
-bits read as zero.
+status 2 changes nothing. A write to a read-only register or to an unknown address, a write of a
+value out of range (section Echo limit), and a read of ``TEMPLATE_WRITE`` or of an unknown
+address, are answered with status 2, and a read answered so returns data 0. The answer to a
+write returns the write data unchanged. Reserved register bits read as zero.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -373,15 +373,17 @@ Configuration
 ~~~~~~~~~~~~~
 
 ``GAIN``, ``OFFSET`` and ``ECHO_LIMIT`` form the configuration. A write to any of them updates
-the register and sends the whole configuration (all three registers) to the core. If the configuration crossing is still busy with an earlier one, the
-write is answered with status retry and the register keeps its value. The crossing stays busy
-from the write until the core has taken the values and the handshake has returned to idle,
-which takes at most 12 cycles of ``ring_clk``.
+the register and sends the whole configuration (all three registers) to the core. If the
+configuration crossing is still busy with an earlier one, the write is answered with status
+retry and the register keeps its value. The crossing stays busy from the write until the core
+has taken the values and the handshake has returned to idle, which takes at most 12 cycles of
+``ring_clk``.
 
 The core samples gain, offset and echo limit when it starts a histogram, and the histogram's
 threshold and echo count use those values. A configuration that arrives in mid-histogram
-therefore applies from the next histogram that starts, and never to part of one. Which histogram is the first to use it depends
-on the arrival time: the order between a configuration write and a histogram start is free.
+therefore applies from the next histogram that starts, and never to part of one. Which histogram
+is the first to use it depends on the arrival time: the order between a configuration write and
+a histogram start is free.
 
 Echo limit
 ~~~~~~~~~~

@@ -80,9 +80,9 @@ because D[i] <= 0 also satisfies c[i] >= D[i]. For a peak the denominator of o i
 |y[n+1] - y[n-1]| never exceeds it, so the clamp only guards the format. trunc rounds toward zero.
 
 The four strongest peaks are kept, ranked by y[n]. On equal y[n] the earlier bin ranks first. A
-kept peak with y[n] > T becomes an echo, strongest first. Of these, the first L are sent, with L the echo limit that
-the histogram sampled at its start (1 to 4, section Release 1.1). The distance of an echo is
-d = c0/2 x (n + o/64) x t_bin, where t_bin is the sensor's bin width.
+kept peak with y[n] > T becomes an echo, strongest first. Of these, the first L are sent, with L
+the echo limit that the histogram sampled at its start (1 to 4, section Release 1.1). The
+distance of an echo is d = c0/2 x (n + o/64) x t_bin, where t_bin is the sensor's bin width.
 
 Sizing
 ------

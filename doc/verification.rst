@@ -96,14 +96,14 @@ crossing idle one ring edge before the bound (Vanderhoof-HPU interface, section 
 Proof of the ``hpu_peak`` mutant
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant is not equal to ``hpu_peak`` as a module, because at its own ports ``filt_first``
-can rise with ``filt_valid`` low. It is equal inside the design, where the filter drives both.
-The equivalence checker was run on the whole design from reset, the released RTL against the
-RTL with the mutated ``hpu_peak``, and ended undecided after 18 minutes. Its settings and its
+The mutant is not equal to ``hpu_peak`` as a module, because at its own ports ``filt_first`` can
+rise with ``filt_valid`` low. It is equal inside the design, where the filter drives both. The
+equivalence checker was run on the whole design from reset, the released RTL against the RTL
+with the mutated ``hpu_peak``, and ended undecided after 18 minutes. Its settings and its
 verdict are in the tool notes (Tools, section Equivalence). Its diagnosis named the missing
-fact, that ``u_filter.stage_first[5]`` implies ``u_filter.stage_valid[5]``. That invariant is proved instead on ``hpu_filter`` alone, with
-every input free and a reset in the first cycle, by k-induction in SymbiYosys
-(``tests/formal/filter_first.sby``, ``make prove-peak-mutant``)::
+fact, that ``u_filter.stage_first[5]`` implies ``u_filter.stage_valid[5]``. That invariant is
+proved instead on ``hpu_filter`` alone, with every input free and a reset in the first cycle, by
+k-induction in SymbiYosys (``tests/formal/filter_first.sby``, ``make prove-peak-mutant``)::
 
     SBY [build/formal/filter_first] summary: successful proof by k-induction.
     SBY [build/formal/filter_first] DONE (PASS, rc=0)
@@ -111,9 +111,10 @@ every input free and a reset in the first cycle, by k-induction in SymbiYosys
 With ``filt_first`` implying ``filt_valid``, ``filt_valid && filt_first`` equals ``filt_first``
 in every state that the design reaches, so the mutant changes no output. The same proof fails
 on a filter whose first tag ignores ``corr_valid`` (``make prove-peak-mutant-case``), and CI runs
-both. In the full sign-off of run 010 the command's own proof also found
-this mutant equivalent and replaced it, so the 1.0 figures read 30 of 30 over all modules, with
-one other mutant proved equivalent.
+both. The sign-off command's own proof of this mutant depends on its time budget: in
+the full sign-off of run 010 it found the mutant equivalent and replaced it (30 of 30 over all
+modules), and in run 011, on a busier machine, it left it undecided again (29 of 30, still above
+the bar).
 
 Unit benches
 ------------

@@ -108,6 +108,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,264 um2
+   * - 011
+     - ``849830d`` (``v1.1``), clean checkout
+     - full sign-off of 1.0 and eco1, and release run of eco1, PASS
+     - +20.7 ps
+     - 0
+     - +7.6 ps
+     - 0
+     - 0
+     - 5,264 um2
 
 Rows 009 on give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
