@@ -1,5 +1,9 @@
 # clocks
-create_clock -name clk -period 941 [get_ports clk]
+# clk runs at 941 ps unless a speed grade's constraints set core_period first
+if {![info exists core_period]} {
+    set core_period 941
+}
+create_clock -name clk -period $core_period [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -63,7 +67,7 @@ set_output_delay {*}$ring -min 0 [get_ports {scan_out[8]}]
 # resets
 # rst_n and ring_rst_n are asynchronous to both clocks and only reach the asynchronous clears of
 # their reset synchronizers here, so their delay is bounded to one core period and hold is left out
-set_max_delay 941 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # a reset assertion has no hold relation to either clock
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 

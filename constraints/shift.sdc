@@ -4,6 +4,11 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
+# the functional core period, which bounds the crossings in this mode too
+if {![info exists core_period]} {
+    set core_period 941
+}
+
 # shift mode
 # test mode is static during test, so the resets follow their pins and the clock gates open on
 # scan_en; scan_en itself is a timed input, which times both shift and capture
@@ -38,5 +43,5 @@ source constraints/crossings.sdc
 # scan enable
 # scan_en serves the chains of both clocks and is timed against clk. It only switches between
 # shift and capture, so its path into the ring chain is bounded by one shift period here instead
-# of by the 941 ps bound of the handshakes, which would apply on top of its 5 ns input delay.
+# of by the one-core-period bound of the handshakes, which would apply on top of its 5 ns input delay.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
