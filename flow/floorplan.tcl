@@ -6,7 +6,7 @@ foreach flavour {R L SL} {
 }
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_128x64.lef
-read_verilog build/synth/$design.v
+read_verilog $synthesis/$design.v
 link_design $design
 source flow/read_constraints.tcl
 

@@ -17,7 +17,7 @@ foreach query $queries {
         return $found
     }]
 }
-read_sdc -mode $mode constraints/$mode.sdc
+read_sdc -mode $mode $constraints/$mode.sdc
 foreach query $queries {
     rename $query {}
     rename strict_$query $query

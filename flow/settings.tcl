@@ -1,7 +1,10 @@
 set design vanderhoof_hpu
 set platform $::env(FLOW_HOME)/platforms/asap7
 set results build/flow
+set synthesis build/synth
+set constraints constraints
 set mode func
+set clock_period 941
 set asynchronous_inputs {rst_n ring_rst_n}
 
 # floorplan
@@ -40,3 +43,8 @@ set setup_margin 20
 # routing
 set routing_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# a derivative implementation, such as a speed grade, sets its own values last
+if {[info exists ::env(SETTINGS)]} {
+    source $::env(SETTINGS)
+}

@@ -24,7 +24,7 @@ foreach flavour {RVT LVT SLVT} {
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_liberty $platform/lib/NLDM/fakeram7_128x64.lib
 read_def $::env(DEF)
-read_sdc constraints/func.sdc
+read_sdc $constraints/func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics

@@ -76,7 +76,7 @@ if {$side eq "block"} {
     # The view's arcs carry no derate and its checks no clock uncertainty, both of which the top
     # adds. The top here adds the block's own, with the block's port load and ideal input
     # transitions, so that both sides must give the same figures.
-    create_clock -name clk -period 941 [get_ports clk]
+    create_clock -name clk -period $clock_period [get_ports clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
     set_clock_uncertainty -setup 28 [all_clocks]
     set_clock_uncertainty -hold 8 [all_clocks]

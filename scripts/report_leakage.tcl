@@ -24,7 +24,7 @@ read_def $::env(DEF)
 # clock network
 # A cell belongs to the clock network when a clock arrives at one of its outputs: the tree's
 # buffers and inverters and the clock gates, but not the registers that the tree clocks.
-foreach {clock period} {clk 941 ring_clk 10000} {
+foreach {clock period} [list clk $clock_period ring_clk 10000] {
     if {[llength [get_ports -quiet $clock]]} {
         create_clock -name $clock -period $period [get_ports $clock]
     }
