@@ -38,7 +38,12 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 read_rtl -top vanderhoof_hpu $sources
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+# A speed grade names its own constraints folder, whose files read the released ones.
+if {[info exists env(CONSTRAINTS)]} {
+    read_sdc -read_dir /opt/signoff -read_dir constraints $env(CONSTRAINTS)/func.sdc
+} else {
+    read_sdc -read_dir /opt/signoff constraints/func.sdc
+}
 
 synthesize -stages $out_dir/stages
 
