@@ -24,8 +24,11 @@ diagnosis = report.get("diagnosis") or {}
 
 if exit_code not in (0, 1) and not (exit_code == 2 and reasons == ["unmatched-registers"]):
     sys.exit(f"unexpected end: exit {exit_code}, verdict {report.get('verdict')}, reasons {reasons}")
+# The checker's sweep of points can end before it has decided every point, by a margin that varies
+# from run to run on the same inputs. Exit 3 tells the caller to run the checker again.
 if diagnosis.get("undecided"):
-    sys.exit(f"{diagnosis['undecided']} points undecided")
+    print(f"{diagnosis['undecided']} points undecided", file=sys.stderr)
+    sys.exit(3)
 if diagnosis.get("open"):
     sys.exit(f"points left open: {diagnosis['open']}")
 
