@@ -46,6 +46,8 @@ $(ECO1_SYNTH)/$(DESIGN).v: $(ECO1_STAMPS)/synth
 eco1-synth: $(ECO1_SYNTH)/$(DESIGN).v
 
 # functional copies of the released layout and of the new synthesis, for the checker
+# The checker's sweep may leave points undecided, by a count that varies from run to run on the
+# same inputs, so it runs again, five times at most, until every point is decided.
 ECO1_POINTS = $(ECO1)/points
 job_file = sed "s|LIBERTY|$(foreach library,$(LIBERTY),'$(library)',)|; s|,\]|]|" $(1) > $(2)
 
@@ -61,8 +63,12 @@ $(ECO1_POINTS)/points.txt: $(ECO1_STAMPS)/points
 	$(call eco1_stage,functional_synthesis,flow/functional_netlist.tcl,\
 	    NETLIST=$(ECO1_SYNTH)/$(DESIGN).v FUNCTIONAL=$(ECO1_POINTS)/inputs/synthesized.v)
 	$(call job_file,$(ECO_POINTS_JOB),$(ECO1_POINTS)/job.yaml)
-	cd $$(realpath $(ECO1_POINTS)) && { $(EQUIVALENCE) job.yaml > run.log 2>&1; echo $$? > status; }
-	$(ECO_POINTS) $(ECO1_POINTS)/report.json $@ --exit-code $$(cat $(ECO1_POINTS)/status)
+	@for attempt in 1 2 3 4 5; do \
+	    (cd $$(realpath $(ECO1_POINTS)) && { $(EQUIVALENCE) job.yaml > run.log 2>&1; echo $$? > status; }); \
+	    $(ECO_POINTS) $(ECO1_POINTS)/report.json $@ --exit-code $$(cat $(ECO1_POINTS)/status); status=$$?; \
+	    [ $$status -eq 3 ] || exit $$status; \
+	    echo "points: sweep of attempt $$attempt left points undecided"; \
+	done; exit 1
 
 eco1-points: $(ECO1_POINTS)/points.txt
 
