@@ -109,6 +109,11 @@ report_clock_latency
 # repair at both corners, hold in both modes
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {[llength $port_delays]} {
+    source flow/port_delays.tcl
+    repair_timing -setup -setup_margin $setup_margin
+    source flow/read_constraints.tcl
+}
 source flow/shift_mode.tcl
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin

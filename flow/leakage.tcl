@@ -42,7 +42,14 @@ proc limit_violations {} {
 
 # candidates
 # Cells on a clock net keep their flavour (tree buffers, clock gates and flops), so that the
-# clock tree stays as it was built and checked.
+# clock tree stays as it was built and checked. So do the cells on the paths from the ports in
+# port_delays, which repair gave more margin than the rest.
+set port_cells {}
+foreach {port delay} $port_delays {
+    foreach cell [get_fanout -from [get_ports $port] -only_cells] {
+        dict set port_cells [get_full_name $cell] 1
+    }
+}
 set db [ord::get_db]
 set candidates {}
 set clocked 0
@@ -60,6 +67,9 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if {$on_clock} {
         incr clocked
+        continue
+    }
+    if {[dict exists $port_cells [$inst getName]]} {
         continue
     }
     if {[$db findMaster ${stem}R] eq "NULL"} {

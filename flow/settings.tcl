@@ -39,6 +39,9 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_skew 25
 set hold_margin 10
 set setup_margin 20
+# input ports of clk that repair and leakage recovery time at a larger input delay than the
+# constraints give, by port name and delay in ps, for more margin on their paths
+set port_delays {}
 
 # routing
 set routing_adjustment 0.25
