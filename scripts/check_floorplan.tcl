@@ -54,7 +54,8 @@ if {$placed == 0} {
     }
     set share [expr {$used / $core_area}]
     puts [format "utilization: %.3f of %.2f um2" $share $core_area]
-    if {abs($share - $utilization) > 0.01} {
+    # a derivative in a released slot reports its utilization, since the outline is given
+    if {![info exists slot] && abs($share - $utilization) > 0.01} {
         fail [format "utilization %.3f, not %.2f" $share $utilization]
     }
 }
@@ -145,6 +146,56 @@ foreach inst $cells {
     if {[$inst isPlaced] && [set macro [near_macro [box_of [$inst getBBox]]]] ne ""} {
         fail "[$inst getName] is placed within the halo of $macro"
     }
+}
+
+# slot
+# A derivative keeps the die, rows, SRAM places and every signal pin shape of the released layout
+# that its settings name, read from the slot written from that layout's final DEF.
+if {[info exists slot]} {
+    set channel [open $slot]
+    set released [read $channel]
+    close $channel
+    regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $released -> x0 y0 x1 y1
+    set die [$block getDieArea]
+    if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne [list $x0 $y0 $x1 $y1]} {
+        fail "die is not the released ($x0 $y0) ($x1 $y1)"
+    }
+    set rows {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        lappend rows [list [$row getName] $x $y [$row getSiteCount]]
+    }
+    set released_rows [lmap {all name x y count} [regexp -all -inline {\nROW (\S+) \S+ (\d+) (\d+) \S+ DO (\d+)} $released] {
+        list $name $x $y $count
+    }]
+    if {[lsort $rows] ne [lsort $released_rows]} {
+        fail "rows differ from the [llength $released_rows] released rows"
+    }
+    foreach {all name x y orientation} [regexp -all -inline {\n    - (\S+) fakeram\w* \+ FIXED \( (\d+) (\d+) \) (\w+)} $released] {
+        set inst [$block findInst [string map {\\ {}} $name]]
+        if {$inst eq "NULL" || [$inst getLocation] ne [list $x $y]} {
+            fail "SRAM $name is not at its released place"
+        }
+    }
+    set pins 0
+    foreach {all name layer left bottom right top x y} [regexp -all -inline \
+            {\n    - (\S+) \+ NET \S+ \+ DIRECTION \w+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ FIXED \( (\d+) (\d+) \) N ;} $released] {
+        set term [$block findBTerm $name]
+        set shape [expr {$term eq "NULL" || ![llength [$term getBPins]] ? "" : [lindex [[lindex [$term getBPins] 0] getBoxes] 0]}]
+        if {$shape eq "" || [[$shape getTechLayer] getName] ne $layer
+                || [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                    ne [list [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]} {
+            fail "$name is not at its released place"
+        }
+        incr pins
+    }
+    set signal_terms [llength [lmap term [$block getBTerms] {
+        expr {[$term getSigType] in {POWER GROUND} ? [continue] : $term}
+    }]]
+    if {$pins == 0 || $pins != $signal_terms} {
+        fail "$pins released pins read from $slot for $signal_terms signal ports"
+    }
+    puts "slot: [llength $released_rows] rows and $pins pins compared with $slot"
 }
 
 # pins: sides and layers
