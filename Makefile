@@ -145,6 +145,7 @@ signoff: gds
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
 	    report-leakage check-views check-views-case
 	$(MAKE) --no-print-directory signoff-eco1
+	$(MAKE) --no-print-directory signoff-grade2
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
@@ -198,10 +199,11 @@ bench:
 
 ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) build/signoff
 
 include flow/views.mk
 include eco/eco1.mk
+include grade2/grade2.mk

@@ -1,0 +1,149 @@
+include = "signoff/vanderhoof_hpu_grade2.limits.toml"
+design = "grade2/vanderhoof_hpu_grade2.json"
+
+# speed grade 2, the patched RTL of release 1.1 synthesized and laid out again for 888 ps
+[files]
+synth = "build/grade2/synth/vanderhoof_hpu.v"
+def = "build/grade2/flow/6_final.def"
+gds = "build/grade2/flow/6_final.gds"
+
+# The SoC feeds the block from its bumps onto the M9 straps. Each strap is taken as fed at two
+# points, 50 um apart, near a quarter and three quarters of its height.
+[power]
+sources.VDD = [
+    ["M9", 7.76, 20.9],
+    ["M9", 7.76, 70.9],
+    ["M9", 18.56, 20.9],
+    ["M9", 18.56, 70.9],
+    ["M9", 29.36, 20.9],
+    ["M9", 29.36, 70.9],
+    ["M9", 40.16, 20.9],
+    ["M9", 40.16, 70.9],
+    ["M9", 50.96, 20.9],
+    ["M9", 50.96, 70.9],
+    ["M9", 61.76, 20.9],
+    ["M9", 61.76, 70.9],
+    ["M9", 72.56, 20.9],
+    ["M9", 72.56, 70.9],
+    ["M9", 83.36, 20.9],
+    ["M9", 83.36, 70.9],
+    ["M9", 94.16, 20.9],
+    ["M9", 94.16, 70.9],
+    ["M9", 104.96, 20.9],
+    ["M9", 104.96, 70.9],
+    ["M9", 115.76, 20.9],
+    ["M9", 115.76, 70.9],
+    ["M9", 126.56, 20.9],
+    ["M9", 126.56, 70.9],
+    ["M9", 137.36, 20.9],
+    ["M9", 137.36, 70.9],
+    ["M9", 148.16, 20.9],
+    ["M9", 148.16, 70.9],
+    ["M9", 158.96, 20.9],
+    ["M9", 158.96, 70.9],
+    ["M9", 169.76, 20.9],
+    ["M9", 169.76, 70.9],
+]
+sources.VSS = [
+    ["M9", 4.16, 20.9],
+    ["M9", 4.16, 70.9],
+    ["M9", 14.96, 20.9],
+    ["M9", 14.96, 70.9],
+    ["M9", 25.76, 20.9],
+    ["M9", 25.76, 70.9],
+    ["M9", 36.56, 20.9],
+    ["M9", 36.56, 70.9],
+    ["M9", 47.36, 20.9],
+    ["M9", 47.36, 70.9],
+    ["M9", 58.16, 20.9],
+    ["M9", 58.16, 70.9],
+    ["M9", 68.96, 20.9],
+    ["M9", 68.96, 70.9],
+    ["M9", 79.76, 20.9],
+    ["M9", 79.76, 70.9],
+    ["M9", 90.56, 20.9],
+    ["M9", 90.56, 70.9],
+    ["M9", 101.36, 20.9],
+    ["M9", 101.36, 70.9],
+    ["M9", 112.16, 20.9],
+    ["M9", 112.16, 70.9],
+    ["M9", 122.96, 20.9],
+    ["M9", 122.96, 70.9],
+    ["M9", 133.76, 20.9],
+    ["M9", 133.76, 70.9],
+    ["M9", 144.56, 20.9],
+    ["M9", 144.56, 70.9],
+    ["M9", 155.36, 20.9],
+    ["M9", 155.36, 70.9],
+    ["M9", 166.16, 20.9],
+    ["M9", 166.16, 70.9],
+    ["M9", 176.96, 20.9],
+    ["M9", 176.96, 70.9],
+]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/grade2/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/grade2/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Clock domain crossings between clk and ring_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cross_config_request", "u_ring.cross_count_ack", "u_ring.cross_template_request", "u_ring_core.cross_config_ack", "u_ring_core.cross_copy_request", "u_ring_core.cross_count_request", "u_ring_core.cross_template_ack"]
+reason = "request and acknowledge bits of the four-phase handshakes, each a register in its own domain sampled by a two-stage sync_bit in the other"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.stage1", "u_reset_ring.u_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin is asserted asynchronously and released through sync_reset in ring_clk; in test mode the resets follow the pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_sync.stage1", "u_reset_core.u_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through sync_reset in clk; in test mode the resets follow the pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_config_gain", "u_ring.cross_config_offset", "u_ring.cross_config_limit_tag"]
+reason = "held by the ring node from before its configuration request rises until the acknowledge is seen low; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_template_number", "u_ring.cross_template_data"]
+to = ["u_sequencer.u_template.u_ram.addr_in", "u_sequencer.u_template.u_ram.wd_in"]
+reason = "held by the ring node for the whole template handshake; the sequencer writes them into the template store only after the synchronized template request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.cross_count_value"]
+to = ["u_ring.framing_errors"]
+reason = "held by the core from before its count request rises until the acknowledge returns; the ring node loads the count only on the synchronized request"
+
+# Grade 2 takes the slot of release 1.1: its ports, pins, pin order and outline are those of the
+# final layout of 1.1, with no exception. Placement and clock tree are new.
+[frozen]
+start = "build/eco1/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "speed grade 2 drops into the SoC slot of release 1.1, so its abstract must match that layout pin for pin"
