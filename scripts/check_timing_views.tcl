@@ -169,8 +169,9 @@ if {$side eq "view"} {
         }
     }
 
-    # Clock to output and input setup fall with each faster corner. A view written with several
-    # corners loaded carries the slow clock-to-output at every corner.
+    # Clock to output and input setup fall in size with each faster corner. A view written with
+    # several corners loaded carries the slow clock-to-output at every corner. A setup below zero,
+    # where the clock reaches the flop after the data, rises towards zero as both paths speed up.
     if {$slower ne ""} {
         set previous [read_figures view_$slower]
         foreach {figure ports text} [list output_max $outputs "clock to output" setup $inputs "setup"] {
@@ -181,7 +182,7 @@ if {$side eq "view"} {
                 }
                 set before [dict get $previous $port $figure]
                 set after [dict get $figures $port $figure]
-                if {!($after < $before)} {
+                if {!(abs($after) < abs($before))} {
                     lappend failures [format "%s of %s does not fall from %s to %s: %.2f, %.2f" \
                         $text $port $slower $process_corner $before $after]
                 }
