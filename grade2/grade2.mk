@@ -10,7 +10,8 @@ GRADE2_SLOT = grade2/slot.def
 
 .PHONY: grade2-source grade2-synth grade2-floorplan grade2-place grade2-checks-constraints grade2-cts \
     grade2-route grade2-finish grade2-leakage grade2-gds grade2-equivalence grade2-early \
-    grade2-check-floorplan grade2-bench grade2-slot grade2-checks grade2-views signoff-grade2 grade2-ci
+    grade2-check-floorplan grade2-bench grade2-slot grade2-checks grade2-views signoff-grade2 grade2-ci \
+    grade2-views-case grade2-check-floorplan-case grade2-picture
 
 # grade2_stage STAGE SCRIPT [SETTINGS] runs one Tcl stage of grade 2, with its log beside its database
 grade2_stage = @mkdir -p $(GRADE2_FLOW); $(GRADE2_SETTINGS) $(3) $(LAYOUT) $(GRADE2_FLOW)/$(1).log $(2) > /dev/null \
@@ -230,3 +231,8 @@ grade2-bench: $(GRADE2)/patched
 
 grade2-ci: grade2-bench grade2-bench-periods grade2-bench-periods-case grade2-place grade2-checks-constraints grade2-early grade2-check-floorplan \
     grade2-check-floorplan-case grade2-equivalence
+
+# picture of the grade's final layout beside that of release 1.1, captioned with its run, as in
+# make grade2-picture RUN="speed grade 2, run 014, commit abc1234"
+grade2-picture: $(GRADE2_FLOW)/6_final.odb
+	$(PYTHON_EXE) doc/layout.py $(GRADE2_FLOW)/6_final.def doc/layout_grade2.png "$(RUN)"
