@@ -31,3 +31,20 @@ vanderhoof_hpu_eco1,setup_slack_ns,0.020694
 vanderhoof_hpu_eco1,synth_cells,28348
 vanderhoof_hpu_eco1,timed_endpoints,36970
 vanderhoof_hpu_eco1,wire_length_um,220815
+vanderhoof_hpu_grade2,bench_cycles,10604
+vanderhoof_hpu_grade2,bench_cycles_per_histogram,520
+vanderhoof_hpu_grade2,bench_cycles_per_histogram_limit_1,520
+vanderhoof_hpu_grade2,bench_cycles_per_histogram_limit_4,520
+vanderhoof_hpu_grade2,cell_area_um2,5328.12
+vanderhoof_hpu_grade2,core_area_um2,14927.6
+vanderhoof_hpu_grade2,die_area_um2,16070.7
+vanderhoof_hpu_grade2,excepted_endpoints,1950
+vanderhoof_hpu_grade2,exceptions,10
+vanderhoof_hpu_grade2,hold_slack_ns,0.006797
+vanderhoof_hpu_grade2,max_delays_ns,10.888
+vanderhoof_hpu_grade2,period_ns,0.888
+vanderhoof_hpu_grade2,power_mw,41.6197
+vanderhoof_hpu_grade2,setup_slack_ns,0.043061
+vanderhoof_hpu_grade2,synth_cells,29223
+vanderhoof_hpu_grade2,timed_endpoints,36974
+vanderhoof_hpu_grade2,wire_length_um,215519
