@@ -199,7 +199,7 @@ bench:
 
 ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci mutant-proofs
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) build/signoff
@@ -207,3 +207,4 @@ clean:
 include flow/views.mk
 include eco/eco1.mk
 include grade2/grade2.mk
+include tests/mutants.mk

@@ -251,15 +251,178 @@ more draws of mutants (``--seed 2`` and ``3``) left eight survivors, all in 1.0 
 of them, a template hold register loaded outside a template write, now fails
 ``limit_changes``.
 
-The other seven survivors of those two draws have no test yet and stand as known gaps:
+The other seven survivors of those two draws are settled below. Four fail a run of a second
+testbench of the same top, and three change no output, which is proved by k-induction. Places
+are given in the release 1.1 RTL.
 
-* stage 1 of the ring reset synchronizer;
-* the finalizer's credit compare at rank 3, which changes no port value because three echoes
-  are always written by then;
-* the bit-5 compare of the offset divider, which shows only at an offset of +32 or -32 after an
-  earlier echo;
-* a bit of the sequencer's step counter, not analysed;
-* the background estimator's ``pair_last`` input, not analysed;
-* bit 7 of ``FRAMING_ERRORS``, which the top-level runs never count up to;
-* the ``test_mode`` arm of ``hpu_reset``, which no functional run drives.
+.. list-table::
+   :header-rows: 1
 
+   * - Draw, mutant
+     - Place and change
+     - Outcome
+   * - Seed 2, 15
+     - ``sync_reset.v`` line 10, ``u_reset_ring.u_sync.stage1`` stuck at 1. The ring node leaves
+       its reset one ``ring_clk`` edge early.
+     - Fails ``resets``
+   * - Seed 2, 22
+     - ``hpu_finalize.v`` line 188, ``state[2]`` stuck at 0 in the ``EMIT`` compare that loads
+       ``credit_unused``. The credit at rank 3 stays 0 instead of 3 - ``echoes``.
+     - Proved equivalent, ``make prove-finalize-credit``
+   * - Seed 2, 27
+     - ``hpu_finalize.v`` line 115, ``bit_index[1]`` stuck at 1 in ``bit_index == 3'd5``. An
+       offset of +32 keeps bits 4:0 of the quotient before it.
+     - Fails ``offsets``
+   * - Seed 2, 91
+     - ``hpu_sequencer.v`` line 88, ``step[1]`` inverted in the hold path of the step counter. The
+       bit toggles while the sequencer is idle.
+     - Proved equivalent, ``make prove-sequencer-step``
+   * - Seed 3, 7
+     - ``hpu_background.v`` line 47, ``filt_valid && filt_last`` stuck at 1 in ``pair_last``. Every
+       pair restarts the threshold.
+     - Proved equivalent, ``make prove-background-last``
+   * - Seed 3, 22
+     - ``hpu_ring.v`` line 251, ``u_ring.framing_errors[7]`` stuck at 0
+     - Fails ``framing_count``
+   * - Seed 3, 110
+     - ``hpu_reset.v`` line 30, ``u_reset_core.test_mode`` stuck at 0 in the multiplexer of
+       ``core_rst``. In test mode the core reset is still synchronized and timed.
+     - Fails ``resets``
+
+With the second testbench the draw of seed 2 catches 29 of 30 mutants over all modules and 19 of
+20 in control logic, and the draw of seed 3 catches 29 of 30 and 20 of 20. The three mutants
+that survive are the three proved ones. The default draw still catches 30 of 30 and 20 of 20,
+and coverage rises to 99.8% of lines (662 of 663) and 99.4% of branches (308 of 310), with the
+``test_mode`` arms of ``hpu_reset`` now reached. These figures come from the bench, coverage and
+mutant steps of the sign-off command in the eco1 configuration with the second testbench added.
+Speed grade 2 has the same RTL.
+
+Second testbench
+~~~~~~~~~~~~~~~~
+
+``tests/mutants/hpu_mutants_tb.sv`` instantiates ``vanderhoof_hpu`` alone, drives only its
+ports and takes its expected values from the interface document and the model. The sign-off
+command runs it through an ``[[extra_bench]]`` table, so it counts for coverage and mutants, but
+not at a release. Its three runs take 75 us of simulation together and pass in Verilator and in
+the simulator, at 941 ps and at 888 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``resets``
+     - A ring reset and a core reset, each in functional mode and in test mode. A beat for a
+       foreign node is sent in every ring cycle, and the core reset lasts 120 cycles, so the
+       configuration transfer already waits at the core when the reset is released. In test mode
+       ``hist_tready`` and ``ring_out_valid`` are low after the first edge that samples their
+       reset pin low, and the ring node forwards the beat that it samples at the first edge
+       after the release. Both domains release through the same synchronizer and timed registers
+       (Vanderhoof-HPU plan, section Clocks and resets), which test mode bypasses. The edges that
+       functional mode adds before the first forwarded beat and before ``hist_tready`` rises must
+       therefore be equal, and at least three. Release 1.1 adds five in both domains.
+   * - ``framing_count``
+     - One-beat histograms, each a framing error, with ``FRAMING_ERRORS`` read 2.1 us after the
+       last of 170, 255, 256 and 65,537 of them. Every bit of the count is seen at 0 and at 1,
+       and the count saturates at 65,535, which the testbench never reaches.
+   * - ``offsets``
+     - Four histograms under a template of two equal taps, in which every echo at an offset of
+       +32 follows one whose quotient has some of bits 4:0 set, in the same zone or in the zone
+       before. Every echo beat is checked against the model, which writes the vectors through
+       ``tests/mutants/gen_offsets.py``.
+
+Proofs of the equivalent mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each proof runs k-induction in SymbiYosys on the units concerned, with every input free but for
+the stated pair stream, and a reset in the first cycle. A mutant is made from the released unit
+by ``sed`` and compared with it, both copies starting from the same state. The units that the
+release 1.1 patch changes are read from the patched copy under ``build/grade2``, and
+``hpu_background`` from ``rtl/``. The targets are in ``tests/mutants.mk``. Each has a ``-case``
+target in which the same proof fails on a broken design, and each was run both ways on the
+patched copy of release 1.1, which holds the same RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it proves
+     - Broken design of its case
+   * - ``prove-sequencer-pairs``
+     - The pairs of a histogram leave ``hpu_sequencer`` contiguous and end with ``pair_last``,
+       which is followed by at least eight cycles without a pair and by no other ``pair_last``
+       for 100 cycles. The tags at the output of ``hpu_filter`` are those of the sequencer 17
+       cycles later. The two proofs below assume this pair stream at the filter output.
+     - A sequencer that sends only the low half of each word
+   * - ``prove-background-last``
+     - ``hpu_background`` with the mutant gives the same ``thr_valid`` in every cycle and the
+       same ``thr_value`` whenever ``thr_valid`` is high. It restarts the threshold on every
+       pair, and its last restart falls on the last pair, eight cycles before the next pair can
+       arrive.
+     - The same pair stream with seven cycles after the last pair
+   * - ``prove-finalize-credit``
+     - With ``hpu_background``, ``hpu_peak`` and free filter outputs and threshold value,
+       ``hpu_finalize`` reaches ``EMIT`` at rank 3 only with three echoes written, because the
+       peak list is sorted and nothing reloads it or the threshold during ``SCAN``. The released
+       credit there is 3 - 3, the same 0 that the mutant leaves.
+     - A peak search that ranks the weaker candidate first
+   * - ``prove-sequencer-step``
+     - ``hpu_sequencer`` with the mutant gives the same outputs and state as the released one,
+       but for ``step`` while idle and ``read_address`` while ``read_enable`` is low. The template
+       memory is cut out and both copies read the same data, which holds because the proof also
+       shows that they drive its pins alike whenever it is enabled. ``read_address`` reaches
+       only the address pins of the four banks, and a bank is enabled for a read only with
+       ``read_enable``, so no output changes.
+     - The same bit inverted while the sequencer runs
+
+Every proof ends in ``successful proof by k-induction``, the finalizer's after about two minutes
+and the others within seconds. Every case ends in ``DONE (FAIL, rc=2)`` on a failed assertion of
+its check, found from reset.
+
+Speed grade 2
+-------------
+
+Speed grade 2 has the RTL of release 1.1 and its bench, with one further patch,
+``grade2/bench.patch``, that derives the bench's timing from the period. The sign-off command
+runs the bench at the configuration's period, and three things in the bench of 1.1 held only at
+941 ps:
+
+* The ring-reset race of ``ring_reset`` held the reset for 43 or 44 ring cycles from a header.
+  At 888 ps its reset values landed 33 to 54 core cycles after the histogram start, outside the
+  window of 0 to 21 cycles that the run was written to cover. The hold now ends at the ring edge
+  that puts the landing in the window at any period, from the header's time, the period and
+  the latency of the transfer (six ring edges, then three ``clk`` edges).
+* The phase search of the phased core resets tried 200 ``clk`` edges, enough at 941 ps, where
+  the ring edges slip quickly against ``clk``. The number of tries now follows from the slip,
+  43 at 941 ps and 57 at 888 ps; at 833 ps the search of 1.1 fails for about half the start
+  phases and this one does not.
+* The reset pins moved 0.3 ns after a ``clk`` edge, now a third of the period.
+
+Every race prints its landing and asserts it within its window, so a run whose race falls
+outside fails. ``make grade2-bench-periods`` runs the twelve runs at 941 and at 888 ps, and all
+pass. The landings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Race
+     - At 941 ps
+     - At 888 ps
+   * - ``ring_reset``, 16 resets, reset values after the start
+     - 0 to 21 cycles, window 0 to 21
+     - 0 to 22 cycles, window 0 to 23
+   * - ``core_reset``, phased releases, ring edge after ``clk`` edge 9
+     - 152% and 69% of a period, windows 130 to 170 and 30 to 70
+     - 130% and 62%
+
+At 888 ps the first phased release lands on the edge of its window, because the search takes the
+first ``clk`` edge within its tolerance. ``make grade2-bench-periods-case`` shows each landing
+check failing: the ring reset held for its 1.1 count at 888 ps lands 35 cycles after the start,
+and the phase search limited to 200 edges at 833 ps misses its window. At 941 ps the patched
+bench chooses the same holds and gives the same landings and figures as the bench of 1.1. The
+eco1 configuration keeps the bench of 1.1 unchanged.
+
+In the grade2 configuration the bench, coverage and mutant steps give these figures, with the
+second testbench in the configuration (run 013 and the grade's own bench run, GRADE2_MUTANT_RUN):
+
+GRADE2_MUTANT_TABLE

@@ -147,3 +147,12 @@ reason = "held by the core from before its count request rises until the acknowl
 start = "build/eco1/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "speed grade 2 drops into the SoC slot of release 1.1, so its abstract must match that layout pin for pin"
+
+# a second bench of the same top for the mutants of the extra draws that the first bench missed:
+# the reset release in functional and test mode, the framing error count to 255, and peaks with
+# sub-bin offsets of +32 and -32 after an earlier echo
+[[extra_bench]]
+top = "hpu_mutants_tb"
+files = ["tests/mutants/hpu_mutants_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets", "+test=framing_count", "+test=offsets"]

@@ -1,0 +1,1 @@
+s/\(candidate_y\) > \(rank_y\[r\]\)/\1 < \2/

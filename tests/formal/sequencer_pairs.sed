@@ -1,0 +1,1 @@
+s/pair_valid <= load_word | load_upper;/pair_valid <= load_word;/
