@@ -47,7 +47,8 @@ eco1-synth: $(ECO1_SYNTH)/$(DESIGN).v
 
 # functional copies of the released layout and of the new synthesis, for the checker
 # The checker's sweep may leave points undecided, by a count that varies from run to run on the
-# same inputs, so it runs again, five times at most, until every point is decided.
+# same inputs and can stay high for minutes, so it runs again, ten times at most and 15 s apart,
+# until every point is decided.
 ECO1_POINTS = $(ECO1)/points
 job_file = sed "s|LIBERTY|$(foreach library,$(LIBERTY),'$(library)',)|; s|,\]|]|" $(1) > $(2)
 
@@ -63,11 +64,12 @@ $(ECO1_POINTS)/points.txt: $(ECO1_STAMPS)/points
 	$(call eco1_stage,functional_synthesis,flow/functional_netlist.tcl,\
 	    NETLIST=$(ECO1_SYNTH)/$(DESIGN).v FUNCTIONAL=$(ECO1_POINTS)/inputs/synthesized.v)
 	$(call job_file,$(ECO_POINTS_JOB),$(ECO1_POINTS)/job.yaml)
-	@for attempt in 1 2 3 4 5; do \
+	@for attempt in 1 2 3 4 5 6 7 8 9 10; do \
 	    (cd $$(realpath $(ECO1_POINTS)) && { $(EQUIVALENCE) job.yaml > run.log 2>&1; echo $$? > status; }); \
 	    $(ECO_POINTS) $(ECO1_POINTS)/report.json $@ --exit-code $$(cat $(ECO1_POINTS)/status); status=$$?; \
 	    [ $$status -eq 3 ] || exit $$status; \
 	    echo "points: sweep of attempt $$attempt left points undecided"; \
+	    sleep 15; \
 	done; exit 1
 
 eco1-points: $(ECO1_POINTS)/points.txt
