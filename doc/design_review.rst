@@ -191,3 +191,77 @@ and keep those numbers here, apart from the 1.0 rows above.
      - ``limit_changes``: a limit change under long ``echo_tready`` backpressure, every beat's
        tag equal to its histogram's L.
 
+
+Release 1.2
+-----------
+
+The plan of release 1.2, speed grade 2 at 888 ps in the slot of release 1.1, was reviewed in the
+same way before the grade was laid out. Its findings are numbered 21 to 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The bench's phase search and reset waits are written for 941 ps, and sign-off runs the
+       bench at the configuration's period. At 888 ps the ring reset, held 43 or 44 ring cycles,
+       lands its reset values 33 to 54 cycles after the histogram start instead of 0 to 21, so
+       the race that it was written for is no longer exercised; at 833 ps the phase search fails
+       for about half the start phases.
+     - high
+     - A bench patch of the grade, on top of that of release 1.1, derives the phase search, the
+       ring-reset holds and the reset-pin offsets from the period. Every race prints its landing
+       and asserts it within its window. Every run and check of release 1.1 stays.
+     - ``make grade2-bench-periods``: the twelve runs at 941 and at 888 ps, each race's landing
+       printed and asserted; ``make grade2-bench-periods-case``: each landing assertion fails
+       on a bench with its 941 ps wait. Sign-off ``bench`` of the grade2 configuration.
+   * - 22
+     - The peak insert, the background accumulator and gain multiply and the finalizer's
+       remainder step are one-cycle loops at +25 to +31 ps at 941 ps. At a faster clock no
+       pipeline split reaches them.
+     - high
+     - Levers in order: synthesis for the grade's clock, Vt, placement and fences, and only then
+       a named RTL change for a loop that these cannot close.
+     - Trial record (run 012): each loop's worst slack at placement, and the lever that closed
+       it.
+   * - 23
+     - A placed worst path of -41 ps passes a gate of 5% of the period. Placement to sign-off
+       moved worst slack by -18 to +23 ps in 1.0, and leakage recovery returns nothing on a path
+       below its margin, so such a layout ends between -60 and -18 ps.
+     - high
+     - Detailed routing starts only with the placed worst slack at or above zero and SLVT under
+       20% of the cells.
+     - Trial and sign-off records (runs 012 and 013): placed and signed-off slack side by side.
+   * - 24
+     - The floorplan sizes the core from the netlist's cell area at 54% and places the pins from
+       the macros and core edges, so a netlist of another size moves the die and every pin, and
+       forcing the outline of 1.1 fails the project's 54% check.
+     - high
+     - Grade 2 reads the die, rows, tracks, SRAM places and every signal pin shape of release
+       1.1 from its final DEF, and its floorplan check holds it to that slot and reports its
+       utilization.
+     - Sign-off ``frozen`` (ports, pins, pin order, outline) against the final DEF of 1.1; the
+       project's floorplan check on the grade; ``make grade2-slot``; the grade's abstract
+       compared pin by pin with that of 1.1.
+   * - 25
+     - Port budgets count from the mean clock arrival, so a shorter tree does not help the port
+       paths. The image bus's third stage sat at a mean x of 81 um, about 98 um from its east
+       pins, so its output path misses at 888 ps.
+     - medium
+     - Each image-bus stage is fenced with its clock gate: stage 1 by the west pins, stage 2 at
+       mid-width, stage 3 by the east pins. ``echo_tready`` is repaired at 60 ps more input
+       delay than its budget, and the cells on its paths keep their flavour in leakage recovery.
+     - Port budget items of sign-off ``slack`` in ``func``; stage positions and port slack in
+       the trial and sign-off records (runs 012 and 013).
+   * - 26
+     - ``u_input.hist_tready`` is at +45.8 ps at 941 ps (about -7 ps at 888 ps), fed by the bin
+       counter, and ``hist_tvalid`` and ``hist_tlast`` reach it through the input's control,
+       held to 425 ps.
+     - medium
+     - Both are named in the plan's path list and timed in the trial.
+     - Trial record (run 012); port budget items of sign-off ``slack``.

@@ -7,8 +7,8 @@ once. It is hardened flat in ASAP7 with its five SRAMs inside and is closed at a
 document. This document gives what the SoC team needs to place, connect and time the macro.
 
 Every figure comes from run 007, ``make signoff`` from a clean checkout, and from the views that
-``make views`` writes from its final layout, unless another run is named. Section Release 1.1
-gives what that release changes.
+``make views`` writes from its final layout, unless another run is named. Sections Release 1.1
+and Speed grade 2 give what those releases change.
 
 Release 1.1
 -----------
@@ -62,6 +62,68 @@ same):
    * - Power at TT
      - 38.9 mW
      - 38.9 mW
+
+Speed grade 2
+-------------
+
+Release 1.2, speed grade 2, is release 1.1 laid out again for a ``clk`` period of 888 ps
+(1.125 GHz), for the SoC's variant at 33 frames/s. It drops into the slot of release 1.1: the
+outline, every pin shape, the pin order, the blockage and the supply straps are those of 1.1.
+The sign-off's frozen check holds the ports, pins, pin order and outline against the final DEF
+of 1.1, and ``make grade2-views`` compares the grade's abstract with that of 1.1 pin by pin
+(820 pins equal). Ports, registers, port delays in ps, the ring clock and the scan mode do not
+change, so a top placed and routed for 1.1 takes grade 2 with no change of pins or routes.
+
+What changes is the inside: a new synthesis, placement, clock tree and routing, so the netlists,
+SPEF, timing views, scan-chain file, GDS and power figures are the grade's own. The top must
+read the grade's Liberty views and time ``clk`` at 888 ps. ``make grade2-views`` writes them
+into ``build/grade2/views`` under the same file names as those of 1.0 (section Views), from the
+grade's final layout, and reads each back as for 1.0. These figures of grade 2 come from run
+014, ``make signoff`` from a clean checkout, whose layout is that of run 013, byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Speed grade 2
+   * - ``clk`` period
+     - 941 ps
+     - 888 ps
+   * - Placed cells
+     - 32,053
+     - 32,727
+   * - Scan chains 0 to 7, chain 8
+     - 787 to 788, 443
+     - 787 to 788, 443
+   * - Setup at SS, func and shift
+     - +20.7 ps, +592.1 ps
+     - +43.1 ps, +500.0 ps
+   * - Hold at FF
+     - +7.6 ps
+     - +6.8 ps
+   * - ``clk`` skew at SS and FF, on extraction
+     - 20.6 ps, 13.3 ps
+     - 24.8 ps, 14.3 ps
+   * - Clock to output of ``img_out_data[0]`` at SS (timing view)
+     - 445 ps
+     - 373 ps
+   * - Vt shares, SLVT, LVT, RVT
+     - 6.8%, 11.8%, 81.3%
+     - 7.1%, 14.3%, 78.6%
+   * - Standard-cell leakage at TT
+     - 47.33 uW
+     - 49.93 uW
+   * - Power at TT, of which SRAMs (estimate)
+     - 38.9 mW
+     - 41.6 mW, 30.8 mW
+   * - Static IR drop
+     - 1.64%
+     - 1.38%
+
+The image bus's three stages are fenced in grade 2: stage 1 by the west pins, stage 2 at
+mid-width, stage 3 by the east pins, so ``img_out_*`` leaves the third stage 8 um from the east
+edge. The bus stays exactly three cycles from ``img_in_*`` to ``img_out_*``.
 
 Macro
 -----

@@ -6,7 +6,8 @@ pile-up, correlates it with a pulse template and sends the strongest echoes of t
 four or the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over
 the SoC's daisy-chained register ring. An ambient-image bus crosses the block unchanged. This
 document gives everything that is seen at the ports and in the registers of release 1.1, which
-adds the echo limit. Section Release 1.0 lists what the earlier release lacks. The formats and
+adds the echo limit, and of release 1.2, speed grade 2, which is release 1.1 at a faster clock.
+Section Release 1.0 lists what the earlier release lacks. The formats and
 the arithmetic are defined in the plan (Vanderhoof-HPU plan, sections Formats and Processing).
 
 Top level
@@ -41,7 +42,7 @@ The top module is ``vanderhoof_hpu``.
      - 1
      -
      - south
-     - Core clock, 941 ps
+     - Core clock, 941 ps, or 888 ps in speed grade 2
    * - ``rst_n``
      - in
      - 1
@@ -531,6 +532,16 @@ Requests that meet
    * - Core reset while a template is written
      - The template is written again whole after the reset, at the edges given in section
        Resets
+
+Speed grade 2
+-------------
+
+Release 1.2, speed grade 2, runs ``clk`` at 888 ps (1.125 GHz) for the SoC's variant at 33
+frames/s, which needs 2.03 million histograms a second. Its ports, registers, reset behaviour,
+formats and latencies in cycles are those of release 1.1, and so is every rule of this document.
+The ring clock, the scan shift clock and the port delays in ps are unchanged, so each port path
+keeps the same absolute budget and the block's side of it is 53 ps shorter. A histogram still
+takes 520 cycles, 462 ns at 888 ps, against 544 cycles for the required rate.
 
 Release 1.0
 -----------

@@ -454,9 +454,11 @@ either.
 ECO
 ~~~
 
-The 1.0 RTL, testbench, constraints and flow scripts are not changed, and ``make signoff`` still
-rebuilds the 1.0 database first, from synthesis to GDS, and signs it off. The ECO then runs on
-that database, in stages that each save a database under ``build/eco1``:
+The 1.0 RTL, testbench, constraints and flow scripts are not changed in what they produce, and
+``make signoff`` still rebuilds the 1.0 database first, from synthesis to GDS, and signs it off.
+The variables that speed grade 2 later added to the constraints and the flow's settings keep the
+values of 1.0, and the final DEFs of 1.0 and 1.1 stay those of run 011, byte for byte. The ECO then
+runs on that database, in stages that each save a database under ``build/eco1``:
 
 #. The 1.0 sources are copied and patched with ``eco/rtl.patch`` and ``eco/bench.patch``, and
    the vectors are generated again from the patched model.
@@ -486,3 +488,192 @@ cells that the patch removed, and the new flops, which the clock tree reports as
 Goals on added, removed and resized cells and on rerouted nets bound the rest, set a little
 above the figures of the trial run (run 009).
 
+
+Release 1.2: speed grade 2
+--------------------------
+
+Speed grade 2 serves the SoC's variant at 33 frames/s, 2.03 million histograms a second, which
+needs 1.103 GHz at 544 cycles a histogram. The grade clocks ``clk`` at 888 ps (1.125 GHz). It is
+the same part in the same slot: the function of release 1.1, and the outline, pins, pin order
+and bus route of its final layout. It is a new implementation beside releases 1.0 and 1.1, which
+``make signoff`` still rebuilds exactly. The patched RTL is synthesized again for the grade's
+clock, placed in the slot of 1.1, given a clock tree, routed and recovered for leakage under
+``build/grade2``, and signed off in its own configuration, ``vanderhoof_hpu_grade2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Grade 2
+   * - Function, RTL
+     - Release 1.1: ``rtl/`` with ``eco/rtl.patch``, with no further patch
+   * - Bench
+     - Release 1.1's, with ``grade2/bench.patch``, which derives the phase search and the reset
+       waits from the period; every run and check stays
+   * - Outline, pins, layers
+     - Release 1.1's final layout, read from its DEF: die 179.280 x 89.640 um, core, rows,
+       SRAM places and every signal pin shape; signals on M1 to M7, M8 and M9 power
+   * - Clocks and modes
+     - ``clk`` 888 ps in ``func``, ``ring_clk`` 10 ns, ``shift`` at 10 ns on every clock;
+       uncertainty, OCV and the SRAMs' derate as in 1.0
+   * - Port budgets
+     - The delays of 1.0 in ps (hist 425, echo 375, image bus 470 in and out, ring 5 ns, scan
+       470 in ``func``), so the block's share of each port path is 53 ps shorter
+   * - Vt mix, IR drop, throughput
+     - As in 1.0: SLVT at most 28% and RVT at least 30% of cells, 2% static drop a rail, at
+       most 544 cycles a histogram
+   * - SRAM power estimates
+     - 3.2 mW for each bank and 2.2 mW for the template store, scaled with the clock
+   * - Utilization
+     - Not set, since the outline is the slot's; reported
+   * - Flow settings
+     - ``grade2/settings.tcl`` over ``flow/settings.tcl``: build folder, constraints, slot,
+       fences, a setup margin of 40 ps and the ``echo_tready`` repair delay
+
+Stage budget
+~~~~~~~~~~~~
+
+A register-to-register stage at SS has the period less the setup uncertainty, the launch
+flop's clock-to-output and the capture flop's setup time, with the 5% late derate on every cell
+and wire of the path. The SDFH flops give about 79 ps of derated clock-to-output and 20 ps of
+setup. The grade keeps 40 ps of slack on every path, twice the margin of 1.0, so the nominal
+logic delay a stage may hold is
+
+    (888 - 28 - 20 - 79 - 40) / 1.05 = 687 ps,
+
+against (941 - 28 - 20 - 79 - 20) / 1.05 = 756 ps at 941 ps, 69 ps (9%) less. At about 48 ps
+for a full adder at SS, a ripple in the filter lanes or the pile-up dividers holds some 14
+full adders a stage. A port path has its budget's remainder of the period, at the same
+derates: 513 ps for ``echo_tready`` (888 - 375), 463 ps for ``hist_tready`` and 418 ps for the
+image bus.
+
+Slack by unit
+~~~~~~~~~~~~~
+
+Timed with the grade's constraints, the final layout of release 1.1 misses 888 ps on every
+critical unit by 29 to 33 ps, because every path loses 53 ps. Its worst slack at SS
+(``scripts/report_units.tcl`` on the layout of run 011 and its extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or port path
+     - At 941 ps
+     - At 888 ps
+     - Endpoints within 60 ps at 888 ps
+   * - Pile-up divider stages
+     - +20.5 ps
+     - -32.5 ps
+     - 296
+   * - Filter output lanes (window to partial sums)
+     - +20.0 ps
+     - -33.0 ps
+     - 354
+   * - Finalizer divider (one-cycle remainder step)
+     - +20.4 ps
+     - -32.6 ps
+     - 52
+   * - Background (one-cycle accumulator, gain multiply)
+     - +24.3 ps
+     - -28.7 ps
+     - 29
+   * - Peak search (one-cycle sorted insert)
+     - +21.5 ps
+     - -31.5 ps
+     - 169
+   * - Clock-gate enables
+     - +20.6 ps
+     - -32.4 ps
+     - 20
+   * - Input buffer, ``u_input.hist_tready`` from the bin counter
+     - +39.0 ps
+     - -14.0 ps
+     - 1
+   * - ``img_out_*``, from the third bus stage
+     - +37.1 ps
+     - -15.9 ps
+     -
+   * - ``echo_tready`` to the echo FIFO
+     - +103.6 ps
+     - +50.6 ps
+     -
+   * - ``hist_tvalid``, ``hist_tlast`` through the input's control
+     - +226.2 ps
+     - +173.2 ps
+     -
+   * - ``hist_tready`` out
+     - +251.1 ps
+     - +198.1 ps
+     -
+
+The running-sum loop of the pile-up corrector is among the pile-up's other registers, at
+-32.0 ps at 888 ps on that layout.
+
+Levers
+~~~~~~
+
+The levers are taken in this order, and each is judged at placement, with scan flops, clock
+gates, OCV and uncertainty in. Detailed routing starts only with the placed worst slack at or
+above zero and SLVT under 20% of the cells, because 1.0 moved its worst slack by -18 to +23 ps
+from placement to sign-off and leakage recovery gains nothing on a path below its margin.
+
+#. Synthesis for the grade's clock. The synthesis picks adder structure and cell flavour from
+   the clock, so a run at 888 ps is the first lever. It closed every unit: the placed trial
+   (run 012) had a worst slack of +13.2 ps, in the filter lanes, and SLVT on 11.6% of the
+   cells. The loops placed at +56 ps (remainder step), +77 ps (peak insert) and +83 ps
+   (background).
+#. Vt. Synthesis already mixes the three flavours, and repair and leakage recovery set the rest.
+   No separate Vt step was needed, and recovery returns all but about 7% SLVT and 14% LVT.
+#. Placement and fences. The image-bus stages are fenced (below), which closed ``img_out_*``.
+   ``echo_tready`` needs no fence, since the echo FIFO sits by its pins, but its path runs
+   through ``load``, an OR2 with 18 loads, and five more levels. It is repaired after the clock
+   tree as if its input delay were 435 ps, 60 ps over its budget, and the cells on its paths
+   keep their flavour in leakage recovery.
+#. RTL. Named for each loop in case the levers above fail it: carry-save accumulation in the
+   background with a copy of the total at the last pair, two cycles a quotient bit in the
+   finalizer's divider (about 60 cycles a histogram, within the 512 + G budget), the peak
+   insert's compares made a cycle early against the list's next state with a bypass, and a
+   further stage in the filter or divider lanes. None was needed, so the grade has no RTL
+   patch.
+
+The grade keeps a setup margin of 40 ps in repair and recovery, where 1.0 kept 20 ps. With 20 ps
+(run 012) every critical unit ended at +20 ps. The larger margin costs 0.4% of cell area.
+
+Flow
+~~~~
+
+The grade's stages live under ``build/grade2`` and save a database and DEF after each:
+synthesis, floorplan from the slot of 1.1 with the fences, scan swap, taps and the grid of 1.1,
+first placement and scan stitching, timing-driven placement, repair and detailed placement,
+clock tree, global and detailed route, fill, and leakage recovery to the Vt mix, then the GDS
+and the views. Apart from the floorplan these are the flow's own stages, run with
+``grade2/settings.tcl`` (``SETTINGS``), and each reruns when the content of its inputs changes.
+Routing left no setup, hold or design-rule violation, so the grade has no ECO stage on its
+routed database.
+
+Image-bus stages
+~~~~~~~~~~~~~~~~
+
+Each stage's 257 flops and its clock gate are fenced in the bus band (y 28.35 to 44.55 um), in a
+fence as wide as the cells need at half density, 11.6 um: stage 1 from 4 um inside the west edge
+of the core, stage 2 centred at x = 90 um, stage 3 ending 4 um inside the east edge. The 4 um
+gaps take the port buffers, which join no fence. In the final layout the stages' flops lie at
+mean x = 11.7, 89.6 and 166.6 um, where release 1.1 had them at 49.2, 64.9 and 81.2 um. The bus
+crosses the die between the stages on its band's tracks.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The netlist synthesized for 888 ps has 29,228 cells and fills 54.5% of the core of the slot on the
+floorplan (release 1.1: 54.1%). Placed, it is at 55.7%, below the placement density of 0.62. The
+final layout of runs 013 and 014 (the same DEF) has 32,727 standard cells with 5,328 um2 of cell
+area (release 1.1: 32,053 and 5,264 um2), and cells and SRAMs fill 56.9% of the core. Fill and taps
+take the rest.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The workload power at 888 ps is 41.6 mW at TT in runs 013 and 014, of which the SRAMs take 30.8 mW
+by their scaled estimates (release 1.1: 38.9 mW at 941 ps). The static IR drop is 9.6 mV, 1.38%
+(release 1.1: 1.64%), within the 2% a rail. The grid is that of release 1.1, with the same feed
+points on the M9 straps.

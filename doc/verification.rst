@@ -422,7 +422,29 @@ and the phase search limited to 200 edges at 833 ps misses its window. At 941 ps
 bench chooses the same holds and gives the same landings and figures as the bench of 1.1. The
 eco1 configuration keeps the bench of 1.1 unchanged.
 
-In the grade2 configuration the bench, coverage and mutant steps give these figures, with the
-second testbench in the configuration (run 013 and the grade's own bench run, GRADE2_MUTANT_RUN):
+In the grade2 configuration, with the second testbench in it, the bench, coverage and mutant
+steps of the sign-off command give these figures (run 014, ``make signoff`` from a clean checkout
+of commit ``b4b800c``):
 
-GRADE2_MUTANT_TABLE
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Both benches
+     - The design's own bench, which binds at a release
+   * - Lines
+     - 99.8% (662 of 663)
+     - 99.8%
+   * - Branches
+     - 99.4% (308 of 310)
+     - 98.7%
+   * - Mutants over all modules
+     - 30 of 30 caught
+     - 30 of 30
+   * - Mutants in control logic
+     - 20 of 20 caught, 1 more proved equivalent
+     - 20 of 20
+
+The line left uncovered is the ``default`` arm of the sequencer's template write state, which no
+input reaches, and the two branches are that arm and the wait in ``WRITE_WAIT`` while the
+template request is still high, which no run reaches.

@@ -117,10 +117,40 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,264 um2
+   * - 012
+     - grade 2 stages before ``5161f96``, setup margin 20 ps
+     - grade 2 trial: placement, then route and leakage recovery
+     - +20.0 ps (flow)
+     - 0
+     - +8.0 ps (flow)
+     - 1
+     - 0
+     - 5,300 um2
+   * - 013
+     - ``5161f96``, views read-back of ``aa0ac4a``
+     - grade 2 full sign-off with ``--record``, PASS, and views
+     - +43.1 ps
+     - 0
+     - +6.8 ps
+     - 1
+     - 0
+     - 5,328 um2
+   * - 014
+     - ``b4b800c`` (``v1.2``), clean checkout
+     - full sign-off of 1.0, eco1 and grade2, and release run of grade2, PASS
+     - +43.1 ps
+     - 0
+     - +6.8 ps
+     - 1
+     - 0
+     - 5,328 um2
 
-Rows 009 on give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
+Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
-which added none to the one gcell edge that 1.0 left one track over its adjusted capacity.
+which added none to the one gcell edge that 1.0 left one track over its adjusted capacity. Rows
+012 on give the figures of the grade2 configuration, speed grade 2 at 888 ps, whose global route
+also ends one track over on one gcell edge. The flow's figures of run 012 are on its own
+extraction, since that layout was not signed off.
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run
