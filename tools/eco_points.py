@@ -24,8 +24,12 @@ diagnosis = report.get("diagnosis") or {}
 
 if exit_code not in (0, 1) and not (exit_code == 2 and reasons == ["unmatched-registers"]):
     sys.exit(f"unexpected end: exit {exit_code}, verdict {report.get('verdict')}, reasons {reasons}")
-# The checker's sweep of points can end before it has decided every point, by a margin that varies
-# from run to run on the same inputs. Exit 3 tells the caller to run the checker again.
+# The sweep stops at a fixed wall-clock time, about 3 s after it starts on these netlists, and no
+# key of the job moves it. Under load it leaves points undecided, some of which may differ, or ends
+# before it reports at all. Exit 3 tells the caller to run the checker again.
+if exit_code == 2 and not diagnosis:
+    print("no diagnosis in the report", file=sys.stderr)
+    sys.exit(3)
 if diagnosis.get("undecided"):
     print(f"{diagnosis['undecided']} points undecided", file=sys.stderr)
     sys.exit(3)
