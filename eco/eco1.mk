@@ -46,9 +46,9 @@ $(ECO1_SYNTH)/$(DESIGN).v: $(ECO1_STAMPS)/synth
 eco1-synth: $(ECO1_SYNTH)/$(DESIGN).v
 
 # functional copies of the released layout and of the new synthesis, for the checker
-# The checker's sweep may leave points undecided, by a count that varies from run to run on the
-# same inputs and can stay high for minutes, so it runs again, ten times at most and 15 s apart,
-# until every point is decided.
+# The checker's sweep of points stops at a fixed wall-clock time, so under load it leaves points
+# undecided, and points that differ can be among them. It runs again, ten times at most and 15 s
+# apart, until a sweep decides every point.
 ECO1_POINTS = $(ECO1)/points
 job_file = sed "s|LIBERTY|$(foreach library,$(LIBERTY),'$(library)',)|; s|,\]|]|" $(1) > $(2)
 
