@@ -335,11 +335,11 @@ Proofs of the equivalent mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each proof runs k-induction in SymbiYosys on the units concerned, with every input free but for
-the stated pair stream, and a reset in the first cycle. A mutant is made from the released unit
-by ``sed`` and compared with it, both copies starting from the same state. The units that the
+the pair stream, and a reset in the first cycle. A mutant is made from the released unit by
+``sed`` and compared with it, both copies starting from the same state. The units that the
 release 1.1 patch changes are read from the patched copy under ``build/grade2``, and
 ``hpu_background`` from ``rtl/``. The targets are in ``tests/mutants.mk``. Each has a ``-case``
-target in which the same proof fails on a broken design, and each was run both ways on the
+target in which the same check fails on a broken design, and each was run both ways on the
 patched copy of release 1.1, which holds the same RTL.
 
 .. list-table::
@@ -348,24 +348,28 @@ patched copy of release 1.1, which holds the same RTL.
    * - Target
      - What it proves
      - Broken design of its case
+     - Failed assertion of its case
    * - ``prove-sequencer-pairs``
      - The pairs of a histogram leave ``hpu_sequencer`` contiguous and end with ``pair_last``,
        which is followed by at least eight cycles without a pair and by no other ``pair_last``
-       for 100 cycles. The tags at the output of ``hpu_filter`` are those of the sequencer 17
-       cycles later. The two proofs below assume this pair stream at the filter output.
+       for 100 cycles. The same pair stream leaves ``hpu_filter``, whose tags are those of the
+       sequencer 17 cycles later.
      - A sequencer that sends only the low half of each word
+     - ``pair_stream`` at the sequencer output, step 8
    * - ``prove-background-last``
      - ``hpu_background`` with the mutant gives the same ``thr_valid`` in every cycle and the
        same ``thr_value`` whenever ``thr_valid`` is high. It restarts the threshold on every
        pair, and its last restart falls on the last pair, eight cycles before the next pair can
        arrive.
      - The same pair stream with seven cycles after the last pair
+     - ``same_threshold``, step 11
    * - ``prove-finalize-credit``
      - With ``hpu_background``, ``hpu_peak`` and free filter outputs and threshold value,
        ``hpu_finalize`` reaches ``EMIT`` at rank 3 only with three echoes written, because the
        peak list is sorted and nothing reloads it or the threshold during ``SCAN``. The released
        credit there is 3 - 3, the same 0 that the mutant leaves.
-     - A peak search that ranks the weaker candidate first
+     - A finalizer that emits rank 3 whether or not it is kept
+     - ``fourth_echo``, step 25
    * - ``prove-sequencer-step``
      - ``hpu_sequencer`` with the mutant gives the same outputs and state as the released one,
        but for ``step`` while idle and ``read_address`` while ``read_enable`` is low. The template
@@ -374,10 +378,53 @@ patched copy of release 1.1, which holds the same RTL.
        only the address pins of the four banks, and a bank is enabled for a read only with
        ``read_enable``, so no output changes.
      - The same bit inverted while the sequencer runs
+     - ``same_sequencer``, step 3
 
-Every proof ends in ``successful proof by k-induction``, the finalizer's after about two minutes
-and the others within seconds. Every case ends in ``DONE (FAIL, rc=2)`` on a failed assertion of
-its check, found from reset.
+The property that a proof stands for is one labelled assertion of its check, named in the last
+column. For the sequencer-pairs proof it is the pair stream itself, and for the background and
+sequencer-step proofs the equality of the released unit and the mutant (the outputs, and for
+the sequencer also its state and the template pins). The finalizer's mutant is not built, and
+its assertion is the echo count at rank 3. The other assertions are helpers for the induction.
+A case passes only if SymbiYosys reports the labelled assertion as failed from reset, in a line
+such as this one::
+
+   summary:   failed assertion background_last_check.same_threshold at background_last_check.sv:89.13-90.90 step 11
+
+A case that fails on a helper, or only in the induction step, does not count. The earlier
+finalizer case, a peak search that ranks the weaker candidate first, failed on the sorted-list
+helper at step 5 and is rejected by this rule.
+
+The pair stream is written once, as the module ``pair_stream_property`` in
+``tests/formal/pair_stream_property.sv``. Its ports are the clock, the reset, the ``valid`` and
+``last`` tags of one stream, and its count of cycles since the last pair for the helpers. With
+the parameter ``ASSUME`` at 0 the rule is asserted, and at 1 it is assumed. Outside reset:
+
+* A pair without ``last`` is followed by another pair.
+* A pair with ``last`` is followed by at least eight cycles without a pair.
+* No other pair with ``last`` comes within 100 cycles of it.
+
+The sequencer-pairs proof asserts it twice, on ``pair_valid`` and ``pair_last`` of
+``hpu_sequencer`` and on ``filt_valid`` and ``filt_last`` of ``hpu_filter``. The background
+and finalizer proofs assume it on ``filt_valid`` and ``filt_last``, which are free inputs
+there. The assumption therefore has the text and the signals of the assertion at the filter
+output. The other filter outputs stay free in those proofs, which only widens them. Two parts of the link are
+not checked. The checks wire the units by hand as ``vanderhoof_hpu`` does (direct connections,
+``TAPS`` of 8), and no proof covers a core reset after the first cycle.
+
+The background case copies the property file with seven idle cycles instead of eight. Because
+last pairs stay 100 cycles apart, the pair after the short gap starts a longer histogram, and
+the mutant restarts the threshold in the cycle in which the released unit presents it. Both
+raise ``thr_valid`` at step 11 with different ``thr_value``.
+
+The finalizer's case is a bounded check in ABC (``abc bmc3``, 30 steps), because the SMT solver
+takes minutes for every step past step 13. The check has no helper stating that the rank in
+``LOAD`` to ``EMIT`` is kept, because the broken design violates it from ``LOAD`` on. Without
+that helper the proof takes about five minutes instead of two.
+
+Every proof ends in ``successful proof by k-induction``, the finalizer's after about five
+minutes and the others within seconds. Every case ends in ``DONE (FAIL, rc=2)``, the
+finalizer's after about 45 seconds. ``make mutant-proofs`` runs all eight targets, about five
+minutes with two jobs.
 
 Speed grade 2
 -------------

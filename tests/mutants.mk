@@ -12,9 +12,10 @@ FORMAL ?= build/formal
 formal_prove = TMPDIR=/tmp sby -f -d $(FORMAL)/$(1)/run $(FORMAL)/$(1)/proof.sby > $(FORMAL)/$(1)/run.log 2>&1 \
     || { tail -5 $(FORMAL)/$(1)/run.log; exit 1; }; grep "successful proof by k-induction" $(FORMAL)/$(1)/run.log
 
-# formal_refute NAME CHECK expects $(FORMAL)/NAME/proof.sby to fail on an assertion of CHECK
+# formal_refute NAME CHECK LABEL expects $(FORMAL)/NAME/proof.sby to fail from reset on the
+# assertion LABEL of CHECK
 formal_refute = ! TMPDIR=/tmp sby -f -d $(FORMAL)/$(1)/run $(FORMAL)/$(1)/proof.sby > $(FORMAL)/$(1)/run.log 2>&1; \
-    grep "failed assertion $(2)" $(FORMAL)/$(1)/run.log
+    grep -E 'failed assertion $(2)\.(\S*\.)?$(3) at \S+ step [0-9]+$$' $(FORMAL)/$(1)/run.log
 
 # pairs of a histogram reach the filter output contiguous, then leave eight idle cycles and no
 # other last pair for 100 cycles
@@ -30,7 +31,7 @@ prove-sequencer-pairs-case: $(MUTANT_SOURCE)
 	! cmp -s $(MUTANT_RTL)/hpu_sequencer.v $(FORMAL)/sequencer_pairs_case/hpu_sequencer.v
 	sed -e 's|@RTL@/hpu_sequencer.v|$(FORMAL)/sequencer_pairs_case/hpu_sequencer.v|' -e 's|@RTL@|$(MUTANT_RTL)|' \
 	    tests/formal/sequencer_pairs.sby > $(FORMAL)/sequencer_pairs_case/proof.sby
-	$(call formal_refute,sequencer_pairs_case,sequencer_pairs_check)
+	$(call formal_refute,sequencer_pairs_case,sequencer_pairs_check,pair_stream)
 
 # hpu_background with pair_last stuck at 1 gives the same threshold at the same cycle on that pair
 # stream
@@ -45,13 +46,13 @@ prove-background-last: prove-sequencer-pairs
 prove-background-last-case:
 	@mkdir -p $(FORMAL)/background_last_case
 	sed -f tests/formal/background_last.sed rtl/hpu_background.v > $(FORMAL)/background_last_case/hpu_background_mutant.v
-	sed "s/since_last < 4'd8/since_last < 4'd7/" tests/formal/background_last_check.sv \
-	    > $(FORMAL)/background_last_case/background_last_check.sv
-	! cmp -s tests/formal/background_last_check.sv $(FORMAL)/background_last_case/background_last_check.sv
+	sed 's/IDLE_CYCLES = 8;/IDLE_CYCLES = 7;/' tests/formal/pair_stream_property.sv \
+	    > $(FORMAL)/background_last_case/pair_stream_property.sv
+	! cmp -s tests/formal/pair_stream_property.sv $(FORMAL)/background_last_case/pair_stream_property.sv
 	sed -e 's|@MUTANT@|$(FORMAL)/background_last_case|' \
-	    -e 's|^tests/formal/background_last_check.sv|$(FORMAL)/background_last_case/background_last_check.sv|' \
+	    -e 's|^tests/formal/pair_stream_property.sv|$(FORMAL)/background_last_case/pair_stream_property.sv|' \
 	    tests/formal/background_last.sby > $(FORMAL)/background_last_case/proof.sby
-	$(call formal_refute,background_last_case,background_last_check)
+	$(call formal_refute,background_last_case,background_last_check,same_threshold)
 
 # the finalizer reaches rank 3 only with three echoes written, so its credit there is always 0
 prove-finalize-credit: prove-sequencer-pairs $(MUTANT_SOURCE)
@@ -59,14 +60,18 @@ prove-finalize-credit: prove-sequencer-pairs $(MUTANT_SOURCE)
 	sed 's|@RTL@|$(MUTANT_RTL)|' tests/formal/finalize_credit.sby > $(FORMAL)/finalize_credit/proof.sby
 	@$(call formal_prove,finalize_credit)
 
-# a peak search that ranks the weaker candidate first
+# a finalizer that emits rank 3 whether or not it is kept
+# The case is a bounded check in ABC, because the SMT solver takes minutes for each step past
+# step 13 and the failure comes at step 25.
 prove-finalize-credit-case: $(MUTANT_SOURCE)
 	@mkdir -p $(FORMAL)/finalize_credit_case
-	sed -f tests/formal/finalize_credit.sed $(MUTANT_RTL)/hpu_peak.v > $(FORMAL)/finalize_credit_case/hpu_peak.v
-	! cmp -s $(MUTANT_RTL)/hpu_peak.v $(FORMAL)/finalize_credit_case/hpu_peak.v
-	sed -e 's|@RTL@/hpu_peak.v|$(FORMAL)/finalize_credit_case/hpu_peak.v|' -e 's|@RTL@|$(MUTANT_RTL)|' \
+	sed -f tests/formal/finalize_credit.sed $(MUTANT_RTL)/hpu_finalize.v > $(FORMAL)/finalize_credit_case/hpu_finalize.v
+	! cmp -s $(MUTANT_RTL)/hpu_finalize.v $(FORMAL)/finalize_credit_case/hpu_finalize.v
+	sed -e 's|@RTL@/hpu_finalize.v|$(FORMAL)/finalize_credit_case/hpu_finalize.v|' -e 's|@RTL@|$(MUTANT_RTL)|' \
+	    -e 's/^mode prove/mode bmc/' -e 's/^depth 13/depth 30/' -e 's/^smtbmc yices/abc bmc3/' \
+	    -e 's/^opt_clean/opt_clean\ntechmap\nsetundef -anyseq/' \
 	    tests/formal/finalize_credit.sby > $(FORMAL)/finalize_credit_case/proof.sby
-	$(call formal_refute,finalize_credit_case,finalize_credit_check)
+	$(call formal_refute,finalize_credit_case,finalize_credit_check,fourth_echo)
 
 # the sequencer's step counter with bit 1 inverted while idle changes only the bank read address
 # while no bank is read
@@ -85,7 +90,7 @@ prove-sequencer-step-case: $(MUTANT_SOURCE)
 	    > $(FORMAL)/sequencer_step_case/hpu_sequencer_mutant.v
 	sed -e 's|@RTL@|$(MUTANT_RTL)|' -e 's|@MUTANT@|$(FORMAL)/sequencer_step_case|' -e 's|^depth 4|depth 8|' \
 	    tests/formal/sequencer_step.sby > $(FORMAL)/sequencer_step_case/proof.sby
-	$(call formal_refute,sequencer_step_case,sequencer_step_check)
+	$(call formal_refute,sequencer_step_case,sequencer_step_check,same_sequencer)
 
 mutant-proofs: prove-sequencer-pairs prove-sequencer-pairs-case prove-background-last prove-background-last-case \
     prove-finalize-credit prove-finalize-credit-case prove-sequencer-step prove-sequencer-step-case

@@ -43,29 +43,27 @@ module background_last_check (
         .thr_value   (mutant_value)
     );
 
-    // pair stream as the filter sends it
-    // A pair without filt_last is followed by another, and filt_last is followed by at least
-    // eight cycles without a pair (sequencer_pairs_check).
-    reg       started = 1'b0;
-    reg       open = 1'b0;
-    reg [3:0] since_last = 4'd15;
+    // the first cycle is a reset
+    reg started = 1'b0;
 
-    always @(posedge clk) begin
+    always @(posedge clk)
         started <= 1'b1;
-        open <= !rst && filt_valid && !filt_last;
-        if (filt_valid && filt_last)
-            since_last <= 4'd0;
-        else if (since_last != 4'd15)
-            since_last <= since_last + 4'd1;
-    end
 
-    always @(*) begin
+    always @(*)
         assume (rst == !started);
-        if (open)
-            assume (filt_valid);
-        if (since_last < 4'd8)
-            assume (!filt_valid);
-    end
+
+    // pair stream as the filter sends it
+    wire       open;
+    wire [6:0] since_last;
+
+    pair_stream_property #(.ASSUME(1'b1)) u_stream (
+        .clk        (clk),
+        .rst        (rst),
+        .valid      (filt_valid),
+        .last       (filt_last),
+        .open       (open),
+        .since_last (since_last)
+    );
 
     // both copies start from the same state
     always @(*) begin
@@ -85,13 +83,15 @@ module background_last_check (
         end
     end
 
-    // outputs, and the state that the mutant shares with the released estimator
+    // outputs
+    always @(*)
+        if (started)
+            same_threshold: assert (mutant_valid == released_valid &&
+                                    (!released_valid || mutant_value == released_value));
+
+    // helpers: the state that the mutant shares with the released estimator
     always @(*) begin
         if (started) begin
-            assert (mutant_valid == released_valid);
-            if (released_valid)
-                assert (mutant_value == released_value);
-
             assert (u_mutant.gain == u_released.gain);
             assert (u_mutant.offset == u_released.offset);
             assert (u_mutant.total == u_released.total);
@@ -103,7 +103,7 @@ module background_last_check (
                 assert (u_mutant.busy && u_mutant.step == u_released.step);
                 assert (u_mutant.multiplier == u_released.multiplier);
                 assert (u_mutant.product == u_released.product);
-                assert (since_last == {1'b0, u_released.step} + 4'd1);
+                assert (since_last == {4'd0, u_released.step} + 7'd1);
             end else if (u_mutant.busy) begin
                 assert (u_mutant.step == 3'd0 && u_released.pair_valid);
             end

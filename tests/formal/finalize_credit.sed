@@ -1,1 +1,1 @@
-s/\(candidate_y\) > \(rank_y\[r\]\)/\1 < \2/
+s/if (keep\[rank\]) begin/if (keep[rank] || rank == 2'd3) begin/

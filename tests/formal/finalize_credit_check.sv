@@ -11,8 +11,6 @@ module finalize_credit_check (
     input wire [39:0] thr_value
 );
 
-    localparam SPACING = 100;
-
     // the background estimator gives the threshold's timing, its value is free
     wire thr_valid;
 
@@ -83,29 +81,20 @@ module finalize_credit_check (
     always @(posedge clk)
         started <= 1'b1;
 
-    // pair stream as the filter sends it (sequencer_pairs_check)
-    reg       open = 1'b0;
-    reg [6:0] since_last = 7'd127;
-
-    always @(posedge clk) begin
-        open <= !rst && filt_valid && !filt_last;
-        if (rst)
-            since_last <= 7'd127;
-        else if (filt_valid && filt_last)
-            since_last <= 7'd0;
-        else if (since_last != 7'd127)
-            since_last <= since_last + 7'd1;
-    end
-
-    always @(*) begin
+    always @(*)
         assume (rst == !started);
-        if (open)
-            assume (filt_valid);
-        if (since_last < 7'd8)
-            assume (!filt_valid);
-        if (filt_valid && filt_last)
-            assume (since_last >= SPACING);
-    end
+
+    // pair stream as the filter sends it
+    wire [6:0] since_last;
+
+    pair_stream_property #(.ASSUME(1'b1)) u_stream (
+        .clk        (clk),
+        .rst        (rst),
+        .valid      (filt_valid),
+        .last       (filt_last),
+        .open       (),
+        .since_last (since_last)
+    );
 
     // the peak list is sorted, strongest first, with its entries at the top
     function automatic bit sorted(input [3:0] hit, input [139:0] y);
@@ -144,7 +133,7 @@ module finalize_credit_check (
         if (started) begin
             // a rank 3 echo is the fourth of its histogram
             if (u_finalize.state == 3'd7 && u_finalize.rank == 2'd3)
-                assert (u_finalize.echoes == 3'd3);
+                fourth_echo: assert (u_finalize.echoes == 3'd3);
 
             // helpers: lists and their copy stay sorted
             assert (sorted(list_hit, list_y));
@@ -163,8 +152,6 @@ module finalize_credit_check (
             end
             if (u_finalize.state >= 3'd2)
                 assert (u_finalize.echoes == kept_below(u_finalize.keep, u_finalize.rank));
-            if (u_finalize.state >= 3'd3)
-                assert (u_finalize.keep[u_finalize.rank]);
 
             // helpers: the list and the threshold of a histogram arrive 2 and 9 cycles after
             // filt_last and the finalizer is done long before the next

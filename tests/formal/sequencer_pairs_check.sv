@@ -17,8 +17,6 @@ module sequencer_pairs_check (
     input wire         credit_pop
 );
 
-    localparam SPACING = 100;
-
     wire         pair_valid;
     wire         pair_first;
     wire         pair_last;
@@ -134,60 +132,75 @@ module sequencer_pairs_check (
     always @(*)
         assume (rst == !started);
 
-    // the pipeline's tags as the sequencer sent them, 17 cycles deep
-    reg [16:0] valid_history = 17'd0;
-    reg [16:0] last_history = 17'd0;
+    // pair stream at the sequencer and at the filter output
+    wire       sequencer_open;
+    wire [6:0] sequencer_since_last;
+    wire       filter_open;
+    wire [6:0] filter_since_last;
+
+    pair_stream_property u_sequencer_stream (
+        .clk        (clk),
+        .rst        (rst),
+        .valid      (pair_valid),
+        .last       (pair_last),
+        .open       (sequencer_open),
+        .since_last (sequencer_since_last)
+    );
+
+    pair_stream_property u_filter_stream (
+        .clk        (clk),
+        .rst        (rst),
+        .valid      (filt_valid),
+        .last       (filt_last),
+        .open       (filter_open),
+        .since_last (filter_since_last)
+    );
+
+    // the pipeline's tags as the sequencer sent them, 18 cycles deep
+    reg [17:0] valid_history = 18'd0;
+    reg [17:0] last_history = 18'd0;
 
     always @(posedge clk) begin
         if (rst) begin
-            valid_history <= 17'd0;
-            last_history <= 17'd0;
+            valid_history <= 18'd0;
+            last_history <= 18'd0;
         end else begin
-            valid_history <= {valid_history[15:0], pair_valid};
-            last_history <= {last_history[15:0], pair_valid && pair_last};
+            valid_history <= {valid_history[16:0], pair_valid};
+            last_history <= {last_history[16:0], pair_valid && pair_last};
         end
-    end
-
-    // cycles since the last pair of a histogram
-    reg       open = 1'b0;
-    reg [6:0] since_last = 7'd127;
-
-    always @(posedge clk) begin
-        open <= !rst && pair_valid && !pair_last;
-        if (rst)
-            since_last <= 7'd127;
-        else if (pair_valid && pair_last)
-            since_last <= 7'd0;
-        else if (since_last != 7'd127)
-            since_last <= since_last + 7'd1;
     end
 
     integer stage;
 
     always @(*) begin
         if (started) begin
-            // pairs of a histogram are contiguous and end with pair_last, which is followed by
-            // eight cycles without a pair and by no other pair_last for SPACING cycles
-            if (open)
-                assert (pair_valid);
-            if (since_last < 7'd8)
-                assert (!pair_valid);
-            if (pair_valid && pair_last)
-                assert (since_last >= SPACING);
-
-            // the filter's tags are the sequencer's, 17 cycles later
+            // helpers: the filter's tags are the sequencer's, 17 cycles later
             assert (filt_valid == valid_history[16]);
             assert ((filt_valid && filt_last) == last_history[16]);
+            assert (sequencer_open == (valid_history[0] && !last_history[0]));
+            assert (filter_open == (valid_history[17] && !last_history[17]));
+            for (stage = 0; stage < 18; stage = stage + 1)
+                if (last_history[stage])
+                    assert (sequencer_since_last == 7'(stage));
+
+            // helpers: the filter counts from the same last pair once it has left the pipeline,
+            // and from the one before while it is still inside
+            if (sequencer_since_last == 7'd127)
+                assert (filter_since_last >= 7'd110);
+            else if (sequencer_since_last >= 7'd17)
+                assert (filter_since_last == sequencer_since_last - 7'd17);
+            else
+                assert (filter_since_last >= sequencer_since_last + 7'd83);
 
             // helpers: a period never runs past its last step, and its last pair comes at step 516
             assert (!u_sequencer.running || u_sequencer.step <= 10'd519);
             if (u_sequencer.running && u_sequencer.step >= 10'd517)
-                assert (since_last == u_sequencer.step - 10'd517);
+                assert (sequencer_since_last == u_sequencer.step - 10'd517);
             else if (u_sequencer.running)
-                assert (since_last == 7'd127 || since_last >= u_sequencer.step + 10'd3);
+                assert (sequencer_since_last == 7'd127 ||
+                        sequencer_since_last >= u_sequencer.step + 10'd3);
             else
-                assert (since_last >= 7'd3);
-            assert (open == (valid_history[0] && !last_history[0]));
+                assert (sequencer_since_last >= 7'd3);
 
             // helpers: every tag register holds its place in the history
             assert (u_pileup.in_valid == valid_history[0]);

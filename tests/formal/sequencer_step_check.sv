@@ -105,33 +105,31 @@ module sequencer_step_check (
 
     // every output but the bank read address while no bank is read, and the template memory's
     // pins whenever it is enabled
-    always @(*) begin
-        if (started) begin
-            assert (same_control);
-            assert (mutant_start == released_start);
-            assert (mutant_release_bank == released_release_bank);
-            assert (mutant_read_enable == released_read_enable);
-            assert (mutant_read_bank == released_read_bank);
-            if (released_read_enable)
-                assert (mutant_read_address == released_read_address);
-            assert (mutant_template_done == released_template_done);
-            assert (mutant_pair_valid == released_pair_valid);
-            assert (mutant_pair_first == released_pair_first);
-            assert (mutant_pair_last == released_pair_last);
-            assert (mutant_pair_bins == released_pair_bins);
-            assert (mutant_pair_shots == released_pair_shots);
-            assert (mutant_pair_zone == released_pair_zone);
-            assert (mutant_pair_gain == released_pair_gain);
-            assert (mutant_pair_offset == released_pair_offset);
-            assert (mutant_pair_limit_tag == released_pair_limit_tag);
-            assert (mutant_pair_template == released_pair_template);
+    wire same_outputs = mutant_start == released_start &&
+                        mutant_release_bank == released_release_bank &&
+                        mutant_read_enable == released_read_enable &&
+                        mutant_read_bank == released_read_bank &&
+                        (!released_read_enable || mutant_read_address == released_read_address) &&
+                        mutant_template_done == released_template_done &&
+                        mutant_pair_valid == released_pair_valid &&
+                        mutant_pair_first == released_pair_first &&
+                        mutant_pair_last == released_pair_last &&
+                        mutant_pair_bins == released_pair_bins &&
+                        mutant_pair_shots == released_pair_shots &&
+                        mutant_pair_zone == released_pair_zone &&
+                        mutant_pair_gain == released_pair_gain &&
+                        mutant_pair_offset == released_pair_offset &&
+                        mutant_pair_limit_tag == released_pair_limit_tag &&
+                        mutant_pair_template == released_pair_template;
 
-            assert (`SAME(u_template.chip_enable));
-            if (u_released.u_template.chip_enable)
-                assert (`SAME(u_template.write_enable) && `SAME(u_template.address) &&
-                        `SAME(u_template.write_data));
-        end
-    end
+    wire same_template_pins = `SAME(u_template.chip_enable) &&
+                              (!u_released.u_template.chip_enable ||
+                               (`SAME(u_template.write_enable) && `SAME(u_template.address) &&
+                                `SAME(u_template.write_data)));
+
+    always @(*)
+        if (started)
+            same_sequencer: assert (same_control && same_outputs && same_template_pins);
 
 endmodule
 
