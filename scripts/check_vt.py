@@ -10,6 +10,7 @@ parser.add_argument("def_file", type=pathlib.Path, metavar="DEF")
 parser.add_argument("--slvt-max", type=float, default=0.28)
 parser.add_argument("--rvt-min", type=float, default=0.30)
 parser.add_argument("--report", action="store_true", help="print the shares without judging them")
+parser.add_argument("--exclude", metavar="PREFIX", help="leave out the instances whose names start with PREFIX")
 arguments = parser.parse_args()
 
 
@@ -30,6 +31,7 @@ flavour_of = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 declared = int(section.group(1))
 counts = collections.Counter()
+excluded = 0
 unplaced = 0
 macros = 0
 found = 0
@@ -41,6 +43,9 @@ for statement in section.group(2).split(";"):
     if not match:
         fail(f"cannot parse: {' '.join(statement.split())[:120]}")
     found += 1
+    if arguments.exclude and match.group(1).startswith(arguments.exclude):
+        excluded += 1
+        continue
     master = match.group(2)
     flavour = flavour_of.search(master)
     if not flavour:
@@ -61,6 +66,10 @@ if cells == 0:
 shares = {flavour: counts[flavour] / cells for flavour in ("SL", "L", "R")}
 print(f"check_vt: {cells} standard cells ({unplaced} unplaced), {counts['physical']} physical-only "
       f"cells and {macros} macros left out")
+if arguments.exclude:
+    if excluded == 0:
+        fail(f"no instance starts with {arguments.exclude}")
+    print(f"  {excluded} instances named {arguments.exclude}* left out")
 for flavour, name in (("SL", "SLVT"), ("L", "LVT"), ("R", "RVT")):
     print(f"  {name:4} {counts[flavour]:7d} {100 * shares[flavour]:5.1f}%")
 if arguments.report:
