@@ -146,6 +146,7 @@ signoff: gds
 	    report-leakage check-views check-views-case
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-grade2
+	$(MAKE) --no-print-directory signoff-compact
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
@@ -199,12 +200,14 @@ bench:
 
 ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci mutant-proofs
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci mutant-proofs \
+    compact-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) build/signoff
 
 include flow/views.mk
 include eco/eco1.mk
 include grade2/grade2.mk
+include compact/compact.mk
 include tests/mutants.mk
