@@ -138,6 +138,13 @@ if micron is None or die is None or not rows or not cells or not pins or not net
 if len(macros) != 5:
     sys.exit(f"{definition}: {len(macros)} SRAM macros, 5 expected")
 
+# spare cells, where the layout has them, in a colour of their own
+SPARE = None
+if any(cell[0].startswith("spare_") for cell in cells):
+    units.insert(OTHER, ("spare cells", 0x000000, []))
+    SPARE = OTHER
+    OTHER += 1
+
 # core and image bus band
 site_height = round(sites[rows[0][0]][1] * micron)
 core = db.Box(min(row[1] for row in rows), min(row[2] for row in rows),
@@ -160,6 +167,8 @@ for number, (name, master, x, y, orientation) in enumerate(cells + macros):
         unit.append(unit_of_prefix[prefix])
     elif name.startswith(("clkbuf", "clkload", "sram_clock_buffer")):
         unit.append(CLOCK_TREE)
+    elif SPARE is not None and name.startswith("spare_"):
+        unit.append(SPARE)
     else:
         unit.append(None)
 named = sum(value is not None for value in unit[:len(cells)])
