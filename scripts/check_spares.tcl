@@ -195,7 +195,8 @@ dict for {name inst} $spares {
             }
         }
     }
-    lappend list [list $name $cell $place [[[$inst findITerm CLK] getNet] getName] $clock $chain]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend list [list $name $cell $place [expr {$clock_net eq "NULL" ? "none" : [$clock_net getName]}] $clock $chain]
 }
 
 if {[info exists ::env(SPARE_LIST)]} {
