@@ -43,10 +43,10 @@ $(COMPACT_FLOW)/2_3_resize.odb: $(COMPACT_STAMPS)/resize
 	$(call compact_stage,2_3_resize,flow/resize.tcl)
 
 $(COMPACT_STAMPS)/place: $(COMPACT_FLOW)/2_3_resize.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_3_resize.odb $(COMPACT_COMMON) flow/detail_place.tcl,$(LAYOUT))
+	$(call stamp,$(COMPACT_FLOW)/2_3_resize.odb $(COMPACT_COMMON) flow/detail_place.tcl compact/detail_place.tcl,$(LAYOUT))
 $(COMPACT_FLOW)/2_place.odb: $(COMPACT_STAMPS)/place
-	$(call compact_stage,2_place,flow/detail_place.tcl)
-	@grep -E "^(worst slack|tns)" $(COMPACT_FLOW)/2_place.log
+	$(call compact_stage,2_place,compact/detail_place.tcl)
+	@grep -E "^(worst slack|tns|scan_en tree)" $(COMPACT_FLOW)/2_place.log
 
 compact-floorplan: $(COMPACT_FLOW)/1_floorplan.odb
 compact-place: $(COMPACT_FLOW)/2_place.odb
