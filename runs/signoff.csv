@@ -18,19 +18,19 @@ vanderhoof_hpu_compact,bench_cycles,10549
 vanderhoof_hpu_compact,bench_cycles_per_histogram,520
 vanderhoof_hpu_compact,bench_cycles_per_histogram_limit_1,520
 vanderhoof_hpu_compact,bench_cycles_per_histogram_limit_4,520
-vanderhoof_hpu_compact,cell_area_um2,5280.51
+vanderhoof_hpu_compact,cell_area_um2,5283.37
 vanderhoof_hpu_compact,core_area_um2,11840.3
 vanderhoof_hpu_compact,die_area_um2,12860.9
 vanderhoof_hpu_compact,excepted_endpoints,1959
 vanderhoof_hpu_compact,exceptions,10
-vanderhoof_hpu_compact,hold_slack_ns,0.009536
+vanderhoof_hpu_compact,hold_slack_ns,0.009294
 vanderhoof_hpu_compact,max_delays_ns,10.941
 vanderhoof_hpu_compact,period_ns,0.941
-vanderhoof_hpu_compact,power_mw,38.6374
-vanderhoof_hpu_compact,setup_slack_ns,0.024916
+vanderhoof_hpu_compact,power_mw,38.6539
+vanderhoof_hpu_compact,setup_slack_ns,0.024493
 vanderhoof_hpu_compact,synth_cells,28348
 vanderhoof_hpu_compact,timed_endpoints,37052
-vanderhoof_hpu_compact,wire_length_um,210128
+vanderhoof_hpu_compact,wire_length_um,211479
 vanderhoof_hpu_eco1,bench_cycles,10549
 vanderhoof_hpu_eco1,bench_cycles_per_histogram,520
 vanderhoof_hpu_eco1,bench_cycles_per_histogram_limit_1,520
