@@ -265,3 +265,59 @@ same way before the grade was laid out. Its findings are numbered 21 to 26.
      - medium
      - Both are named in the plan's path list and timed in the trial.
      - Trial record (run 012); port budget items of sign-off ``slack``.
+
+
+Release 1.3
+-----------
+
+The plan of release 1.3, the compact derivative of release 1.1 at 68% in a smaller outline with
+spare cells, was reviewed in the same way before it was laid out. Its findings are numbered 27 to
+29.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - The IR forecast scaled the whole power of release 1.1 with the smaller rows. The sign-off
+       adds the SRAM estimates of 3 and 2 mW to the power that the SRAM views give, so about
+       29 mW of the 38.9 mW at TT is SRAM power, which does not move. The cells' 10 mW goes from
+       11,758 to 8,754 um2 of rows, a rise of 1.34, so the grid of 1.1 would give about 2.2%.
+       The peak moves into the bus band, which has no M6 straps, and a strap between the bus's
+       M6 tracks has room for one track only.
+     - medium
+     - The M5 straps are twice as dense in the bus band from the first floorplan (2.7 um for
+       5.4 um), with no strap between the bus tracks. The drop is read by band on the first
+       routed layout. The documents say that the SRAM power is the views' own plus the
+       estimates.
+     - Sign-off IR check on the first routed compact layout with the drop by band (run 015);
+       IR item of the sign-off (runs 016 and 017).
+   * - 28
+     - Spare flops that take their clock from the nearest leaf cannot serve the fixes that are
+       likely. Release 1.1's ECO added six ``ring_clk`` flops, so a ring-node fix would need a
+       new clock route, and the nearest leaf by stage 2 is gated by the bus valid, so a flop
+       taken there clocks only while image beats move.
+     - medium
+     - Each spare flop's clock pin joins the root net of its clock before the tree is built,
+       three spare flops in ``ring_clk`` sit by the ring node, and the spare list gives each
+       flop's clock net.
+     - The project's spare-cell check (every spare flop on an ungated leaf of its clock) and its
+       failing case; scan shift through every chain (runs 016 and 017).
+   * - 29
+     - Spare flops exempted from the chains by name would let a fix that takes one as a
+       functional register leave it outside every chain while the scan check still passes.
+       Putting it on a chain in metal alone means routing ``scan_en``, splicing its scan input
+       from a neighbour and inverting the rest of the chain, since the scan flop has only QN.
+     - medium
+     - Spares are placed after the first global placement and before stitching, and are
+       stitched into the nearest chain of their clock with SE on ``scan_en`` and D tied low.
+       The chains stay balanced within one flop, and the scan check allows no flop off the
+       chains.
+     - The scan part of the project's floorplan check (every scan flop on a chain, chains
+       within one flop) and scan shift through every chain, on the compact layout (runs 016 and
+       017).

@@ -114,7 +114,7 @@ grade's final layout, and reads each back as for 1.0. These figures of grade 2 c
    * - Standard-cell leakage at TT
      - 47.33 uW
      - 49.93 uW
-   * - Power at TT, of which SRAMs (estimate)
+   * - Power at TT, of which SRAMs (views' own power plus the estimates)
      - 38.9 mW
      - 41.6 mW, 30.8 mW
    * - Static IR drop
@@ -124,6 +124,108 @@ grade's final layout, and reads each back as for 1.0. These figures of grade 2 c
 The image bus's three stages are fenced in grade 2: stage 1 by the west pins, stage 2 at
 mid-width, stage 3 by the east pins, so ``img_out_*`` leaves the third stage 8 um from the east
 edge. The bus stays exactly three cycles from ``img_in_*`` to ``img_out_*``.
+
+Compact derivative
+------------------
+
+Release 1.3, the compact derivative, is release 1.1 laid out again in a smaller outline for the
+SoC's cost-down variant at 30 frames/s. Its ports, registers, clocks, modes and port delays are
+those of release 1.1, and its ports lie on the same edges in the same order, but at new
+positions. The top needs a new slot, and reads the derivative's own views, which ``make
+compact-views`` writes into ``build/compact/views`` under the file names of section Views, from
+the final layout, and reads back as for 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - Outline
+     - 160.380 x 80.190 um (12,860.87 um2), twice as wide as tall, origin at the south-west
+       corner
+   * - Standard-cell rows
+     - 156.060 x 75.870 um, 2.16 um inside the west and east edges, 1.89 um above the south
+       edge and 2.43 um below the north edge
+   * - Signal pins
+     - 818, on M4, M5 and M6 at the edges, in the groups, order and layers of section Pins
+   * - ``hist_*``, north
+     - x 45.708 to 58.380 um, 0.192 um apart
+   * - ``img_in_*``, west, and ``img_out_*``, east
+     - y 17.340 to 33.708 um, at the same heights on both edges, with the pitches of section
+       Image bus
+   * - ``echo_*``, south
+     - x 3.180 to 18.924 um
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``scan_out``, south
+     - x 77.868 to 81.900 um, ``clk`` at 80.172 um
+   * - ``ring_*``, south
+     - x 132.060 to 157.212 um
+   * - Supply pins
+     - ``VDD``, 14 straps, and ``VSS``, 15 straps, on M9, 1.6 um wide, from y 1.881 to
+       77.769 um
+
+The abstract of the derivative (``vanderhoof_hpu.lef``) gives every pin shape, and
+``vanderhoof_hpu_pins.txt`` every pin's centre. A top that routed the bus of release 1.1 in a
+straight band keeps that band 16.4 um tall, and the neighbours' bus pins must move to the new
+heights. The IR drop of the derivative was judged with each M9 strap fed at y 15.1 and 65.1 um.
+The mean ``clk`` insertion delay at the registers is 193.6 ps at SS and 110.0 ps at FF, on
+extraction, and the port registers lie within 9.0 ps of the mean at SS.
+
+These figures of the derivative come from run 016, beside those of release 1.1 (run 011):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Compact derivative
+   * - Die
+     - 179.280 x 89.640 um, 16,070.66 um2
+     - 160.380 x 80.190 um, 12,860.87 um2
+   * - Placed cells, of which spares
+     - 32,053
+     - 32,218, 326
+   * - Scan chains 0 to 7, chain 8
+     - 787 to 788, 443
+     - 790 to 791, 446
+   * - Setup at SS, func and shift
+     - +20.7 ps, +592.1 ps
+     - +24.5 ps, +544.5 ps
+   * - Hold at FF
+     - +7.6 ps
+     - +9.3 ps
+   * - ``clk`` skew at SS and FF, on extraction
+     - 20.6 ps, 13.3 ps
+     - 21.5 ps, 15.3 ps
+   * - Vt shares without spares, SLVT, LVT, RVT
+     - 6.8%, 11.8%, 81.3%
+     - 5.5%, 12.7%, 81.7%
+   * - Standard-cell leakage at TT
+     - 47.33 uW
+     - 34.64 uW
+   * - Power at TT, of which SRAMs (views' own power plus the estimates)
+     - 38.9 mW, 29.0 mW
+     - 38.65 mW, 29.0 mW
+   * - Static IR drop
+     - 1.64%
+     - 1.46%
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries 23 groups of spare cells on a 20 um grid and three spare flops in
+``ring_clk`` by the ring node, for later fixes in metal alone. ``make compact-views`` writes
+their list, ``vanderhoof_hpu_spares.txt``, beside the other views, from the final layout: one
+line for each of the 326 cells with its name, cell, place (x and y of its origin in um) and
+orientation, and for each of the 26 flops its clock net, its clock and its scan chain. A group
+is named ``spare_gNN_`` and holds ``inv_0``, ``inv_1`` (INVx1), ``buf_0``, ``buf_1`` (BUFx2),
+``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``, ``aoi22``, ``oai22``, ``xor2`` (the x1 cells),
+``flop`` (SDFHx1) and two tie-low cells, ``tie_gates`` and ``tie_flop``, all RVT.
+
+A fix that takes a spare gate cuts its input from the group's tie net and wires its pins. A fix
+that takes a spare flop rewires only its D and its load. Its clock pin is already on an ungated
+leaf of its clock, and it stays in full scan in its chain with SE on ``scan_en``, so neither a
+clock route nor a scan change is needed. The flop's output QN drives the next flop's scan
+input, and a functional load joins that net. The gates are dont_touch and the flops are not.
 
 Macro
 -----
@@ -402,8 +504,10 @@ kit has no layout for them. The block therefore carries these estimates:
 
 * Paths into and out of the SRAMs were timed with the typical view at every corner, with a
   derate of 0.90 and 1.10 on the SRAM cells in place of the 0.95 and 1.05 of the other cells.
-* Their power is the Liberty figure and the specification's estimate of 3.0 mW for each bank and
-  2.0 mW for the template store.
+* Their power is the sum of the power that their Liberty views give and the specification's
+  estimates of 3.0 mW for each bank and 2.0 mW for the template store, because the sign-off adds
+  the estimates to the views' own figure. The SRAM share of the block's power is therefore about
+  twice the 14 mW of the estimates, and the block's static IR drop carries the same sum.
 * The GDS holds the SRAMs as their LEF outlines and pins only, and DRC and LVS take them as
   black boxes.
 
@@ -506,9 +610,10 @@ Power
 -----
 
 The sign-off measured 38.9 mW for the block at TT on the testbench's sustained workload in run
-007, of which the SRAMs drew 29.0 mW and the clock network 3.4 mW. The SRAM figures rest on the
-power tables of the kit's SRAM models and on the estimates above, so the SRAM share and the
-total are estimates too.
+007, of which the SRAMs drew 29.0 mW and the clock network 3.4 mW. The SRAM figure is the power
+that the kit's SRAM views give plus the 14 mW of the specification's estimates, which the
+sign-off adds to it, so it is about twice the estimates alone. The SRAM share, the total and the
+IR drop that they feed are estimates.
 
 Leakage
 -------

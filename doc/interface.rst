@@ -6,7 +6,8 @@ pile-up, correlates it with a pulse template and sends the strongest echoes of t
 four or the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over
 the SoC's daisy-chained register ring. An ambient-image bus crosses the block unchanged. This
 document gives everything that is seen at the ports and in the registers of release 1.1, which
-adds the echo limit, and of release 1.2, speed grade 2, which is release 1.1 at a faster clock.
+adds the echo limit, of release 1.2, speed grade 2, which is release 1.1 at a faster clock, and
+of release 1.3, the compact derivative, which is release 1.1 in a smaller outline.
 Section Release 1.0 lists what the earlier release lacks. The formats and
 the arithmetic are defined in the plan (Vanderhoof-HPU plan, sections Formats and Processing).
 
@@ -542,6 +543,20 @@ formats and latencies in cycles are those of release 1.1, and so is every rule o
 The ring clock, the scan shift clock and the port delays in ps are unchanged, so each port path
 keeps the same absolute budget and the block's side of it is 53 ps shorter. A histogram still
 takes 520 cycles, 462 ns at 888 ps, against 544 cycles for the required rate.
+
+Compact derivative
+------------------
+
+Release 1.3, the compact derivative, is release 1.1 laid out again in a smaller outline for the
+SoC's cost-down variant at 30 frames/s. Its ports, registers, reset behaviour, formats, clocks,
+port delays and latencies in cycles are those of release 1.1, and so is every rule of this
+document. A histogram takes 520 cycles, 489 ns at 941 ps.
+
+The derivative carries 326 spare cells for later fixes in metal alone. They are invisible at the
+ports: every spare gate has its inputs tied and its output open, and the 26 spare flops hold a
+tied-low D and drive only the next scan input of their chain. They add no register, no address
+and no latency. Each scan chain is three flops longer than in release 1.1 (790 or 791 on ``clk``,
+446 on ``ring_clk``), as the derivative's scan-chain view gives.
 
 Release 1.0
 -----------

@@ -674,6 +674,353 @@ Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
 The workload power at 888 ps is 41.6 mW at TT in runs 013 and 014, of which the SRAMs take 30.8 mW
-by their scaled estimates (release 1.1: 38.9 mW at 941 ps). The static IR drop is 9.6 mV, 1.38%
+(release 1.1: 38.9 mW at 941 ps). The SRAM figure is the power of their views plus the
+specification's estimates scaled with the clock, which the sign-off adds to it, so it is about
+twice the estimates alone, and the IR drop includes both. The static IR drop is 9.6 mV, 1.38%
 (release 1.1: 1.64%), within the 2% a rail. The grid is that of release 1.1, with the same feed
 points on the M9 straps.
+
+Release 1.3: compact derivative
+-------------------------------
+
+The SoC's cost-down variant keeps the sensor at 30 frames/s and gives the block a smaller slot.
+The compact derivative is the function of release 1.1 at 941 ps, laid out again in a 2:1 outline
+sized at 68% starting utilization in place of 54%, with the pin edges and pin order of 1.1 and
+with spare cells for later fixes in metal alone. It is a new implementation beside releases
+1.0, 1.1 and 1.2, which ``make signoff`` still rebuilds exactly. Its stages run under
+``build/compact`` and it is signed off in its own configuration, ``vanderhoof_hpu_compact``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Compact derivative
+   * - Function, RTL, bench
+     - ``rtl/`` with ``eco/rtl.patch``; ``tb/`` with ``eco/bench.patch``
+     - The same, with the second testbench for the mutants
+   * - Netlist
+     - Synthesized at 941 ps, patched into the 1.0 layout by ECO
+     - The same synthesized netlist, placed and routed afresh
+   * - Clocks, modes, port budgets, Vt, IR, layers, throughput
+     - As in 1.0
+     - As in 1.0
+   * - Outline
+     - 179.280 x 89.640 um, 16,070.66 um2, 54% on the floorplan
+     - 160.380 x 80.190 um, 12,860.87 um2, 68% on the floorplan
+   * - Pins
+     - Edges and order of 1.0
+     - The same edges and order at new positions
+   * - Image-bus stages
+     - Unfenced, at mean x 49, 65 and 81 um
+     - Fenced by the west pins, at mid-width and by the east pins
+   * - Power grid
+     - M5 straps every 5.4 um
+     - M5 straps every 2.7 um in the bus band, 5.4 um elsewhere
+   * - Spare cells
+     - None
+     - 23 groups and three ``ring_clk`` flops, 326 cells
+
+Outline
+~~~~~~~
+
+The floorplan of 1.0 (section Floorplan) is derived again from the synthesized netlist of
+release 1.1, every flop counted at its scan twin's area. Its 4,895.2 um2 of cells and the
+macros' 3,170.1 um2 at 68% ask for a core of 11,861 um2. With the margin of 2.16 um and a die
+twice as wide as tall, the core rounds to 281 rows (75.870 um) and 2,890 sites (156.060 um), and
+the die to 160.380 x 80.190 um, 12,860.87 um2, 20% under the 16,070.66 um2 of release 1.1 and
+within the specification's 13,100 um2. The SRAMs' M4 pins put the core top on the 48 nm track
+one row lower than the margin would, so the core starts 1.89 um above the south edge and ends
+2.43 um below the north edge. Cells and macros fill 68.1% of the core on the floorplan.
+
+Floorplan
+~~~~~~~~~
+
+The bands of 1.0 stay in their order from north to south, because the data flow has not
+changed. The SRAM row is that of 1.0, packed to the west with the template store in MY, its pins
+facing east, and ends at x = 120.6 um. The room east of it, 37.6 x 42.0 um, holds the filter's
+coefficient and multiplier logic, which the placer puts there from the template store's pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, rows
+     - Contents
+     - Cells (run 016)
+     - Density
+   * - North, y 33.8 to 77.8 um, beside the SRAM row
+     - Input stage and pile-up corrector in the histogram channel, sequencer by the template
+       store, the filter east of the row
+     - 1,140.6 um2 in 1,766.4 um2
+     - 64.6%
+   * - Bus band, y 17.6 to 33.8 um
+     - The three image-bus stages in fences of 11.6 um with their clock gates, the pile-up
+       corrector in the west half and the filter's adder trees in the east half
+     - 1,319.5 um2 in 2,620.6 um2
+     - 50.3%
+   * - South, y 1.9 to 17.6 um
+     - From west to east the echo FIFO, the finalizer and peak search, the background estimator
+       and the ring node; ``clk``, reset and test pins at mid-south
+     - 1,833.7 um2 in 2,781.0 um2
+     - 65.9%
+
+The bus band's horizontal tracks carry the 257 bus wires as well as the logic placed there, so
+its density is held under the 52% of release 1.1. Global placement sees partial blockages over
+the band outside the fences, each letting it fill 60% at most. The band ends at 47.3% placed and
+50.3% after the clock tree and repair, and the rest of the logic goes north and south, at
+64.6% and 65.9%. The blockages are removed after global placement, because the legalizer would
+take them as hard blockages over the taps and spares. The placement density is 0.75, since the
+placer needs that much of the free area that the blockages leave.
+
+Pins
+~~~~
+
+The ports keep the edges and order of release 1.1, and ``pins.tcl`` of 1.0 places them on the
+new outline. The 257 image-bus pins on each of the west and east edges run from y = 17.340 to
+33.708 um at the same heights, bit 0 south, 64 nm apart on average and alternating between M4
+and M6, as in 1.1, so the bus band keeps its height of 16.4 um. The 67 histogram pins are on the
+north edge over the histogram channel (x = 45.708 to 58.380 um), the echo pins at the west end of
+the south edge (x = 3.180 to 18.924 um), the ring pins at its east end (x = 132.060 to 157.212 um)
+and the clock, reset and test pins around ``clk`` at x = 80.172 um, all on M5 at 0.192 um. The
+sign-off's frozen check holds the ports and their order to the final DEF of 1.1.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the structure of 1.1: M1 and M2 rails, M5 straps every 5.4 um, M6 straps outside
+the bus band, M7 only where vias to M8 land, M8 and M9 straps every 10.8 um with the supply pins
+on M9. The SRAMs and their current do not move, and the sign-off adds the specification's
+estimates (3 mW for each bank and 2 mW for the template store) to the power that the SRAM views
+give, so about 29 mW of 1.1's 38.9 mW at TT is SRAM power, about twice the estimates. The cells'
+10 mW goes from 11,758 to 8,754 um2 of rows, and their current density rises by 1.34, so the grid
+of 1.1 would give about 1.64% x 1.34 = 2.2%, with the peak in the bus band, which has no M6
+straps. The M5 straps are therefore twice as dense in the bus band from the first floorplan,
+every 2.7 um. pdngen draws a strap across the whole core, so the band's extra straps are copies
+of the core straps shifted by 2.7 um and cut to the band's rows, with copies of their via stacks
+down to the M2 rails (``compact/band_straps.tcl``). No strap goes between the bus's M6 tracks,
+whose gaps hold one track only. The sign-off's IR check on the first routed layout (run 015)
+read at most 1.48% in the bus band, under the 1.8% aimed at, by band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - VDD, worst (mean)
+     - VSS, worst (mean)
+   * - North
+     - 1.41% (0.68%)
+     - 1.23% (0.48%)
+   * - Bus band
+     - 1.48% (0.82%)
+     - 1.24% (0.64%)
+   * - South
+     - 0.87% (0.34%)
+     - 0.72% (0.18%)
+
+The worst point lies at the image-bus input buffers by the west pins, 5 um from the nearest M9
+strap, as in speed grade 2.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare groups stand on a grid of 20 x 20 um over the standard-cell rows, at every grid point
+that no SRAM covers, 23 groups in all. Each holds two inverters (INVx1), two buffers (BUFx2),
+two NAND2, two NOR2, an AOI22, an OAI22, an XOR2 and one scan flop (SDFHx1), all RVT, in one row
+with two tie-low cells, one for the gates' inputs and one for the flop's D. A group whose grid
+point falls in a fence or on a tap moves along its row to the nearest free sites. Three more
+spare flops in ``ring_clk`` sit by the ring node, because release 1.1's ECO added six flops
+there. The spares are placed and fixed after the first global placement and before the chains
+are stitched (``compact/spares.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Reason
+   * - Names start with ``spare_g`` and the group number (``spare_g07_nand2_1``), or
+       ``spare_ring_flop_`` for the ``ring_clk`` flops
+     - An ECO script finds them by query
+   * - Gate inputs on the group's tie cell, outputs open, gates and tie nets dont_touch
+     - No repair buffers, resizes or removes them
+   * - Each flop's clock pin on the root net of ``clk`` or ``ring_clk`` before the tree is built
+     - The tree gives it an ungated leaf, so a fix needs no new clock route, and a flop taken
+       by the corrector by stage 2 does not stop with the bus valid
+   * - Flops free of dont_touch
+     - The tree builder stops on a dont_touch sink
+   * - Flop D tied low, SE on ``scan_en``, stitched into the chain of its strip like any other
+       flop
+     - A flop that a fix takes stays in full scan, and the fix rewires only its D and its load;
+       the chains stay balanced within one flop (790 or 791 on ``clk``, 446 on ``ring_clk``)
+
+The 326 spare cells take 35.7 um2, 0.7% of the cell area. The spare list (section Views of the
+integration notes) gives each cell's name, type and place, and for each flop its clock net,
+clock and chain. The project's scan check allows no flop off the chains, and the spare-cell
+check holds the rules above on the final layout.
+
+Trial
+~~~~~
+
+The trial (run 015) placed the derivative with scan flops, clock gates, OCV and uncertainty in
+and took it to a routed and recovered layout. Placed worst slack was +22.5 ps, in the filter
+lanes, with no negative slack and SLVT on 13.2% of the cells, and global routing ended with no
+overflow, so the route gate was met on the first attempt. Worst setup slack at SS in ``func``
+(``make compact-units``), against the final layout of release 1.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or port path
+     - 1.1 final (run 011)
+     - Compact placed (run 015)
+     - Compact final (run 016)
+   * - Pile-up divider stages
+     - +20.5 ps
+     - +36.0 ps
+     - +20.2 ps
+   * - Pile-up, other (running sum)
+     - +21.0 ps
+     - +32.7 ps
+     - +22.2 ps
+   * - Filter output lanes
+     - +20.0 ps
+     - +22.5 ps
+     - +20.0 ps
+   * - Finalizer divider (remainder step)
+     - +20.4 ps
+     - +69.9 ps
+     - +20.1 ps
+   * - Finalizer, other
+     - +22.4 ps
+     - +68.1 ps
+     - +20.4 ps
+   * - Background (accumulator, gain multiply)
+     - +24.3 ps
+     - +139.4 ps
+     - +20.5 ps
+   * - Peak search (sorted insert)
+     - +21.5 ps
+     - +115.2 ps
+     - +20.4 ps
+   * - Input buffer (``u_input.hist_tready``)
+     - +39.0 ps
+     - +190.0 ps
+     - +44.9 ps
+   * - Echo FIFO
+     - +103.6 ps
+     - +164.3 ps
+     - +69.1 ps
+   * - Clock-gate enables
+     - +20.6 ps
+     - +148.1 ps
+     - +21.2 ps
+   * - ``hist_tdata``, ``hist_tvalid``, ``hist_tlast`` in
+     - +226.2 ps
+     - +305.3 ps
+     - +222.0 ps
+   * - ``hist_tready`` out
+     - +251.1 ps
+     - +324.2 ps
+     - +255.9 ps
+   * - ``echo_tready`` in
+     - +103.6 ps
+     - +164.3 ps
+     - +69.1 ps
+   * - ``echo_tdata``, ``echo_tuser``, ``echo_tvalid``, ``echo_tlast`` out
+     - +279.8 ps
+     - +375.7 ps
+     - +336.9 ps
+   * - ``img_in_*`` in
+     - +189.8 ps
+     - +349.5 ps
+     - +216.4 ps
+   * - ``img_out_*`` out
+     - +37.1 ps
+     - +270.7 ps
+     - +214.4 ps
+
+Every critical unit ends at the 20 ps setup margin, where leakage recovery stops. The stages of
+the image bus lie at mean x = 11.9, 79.9 and 146.7 um, and ``img_out_*`` gains 177 ps over 1.1.
+``echo_tready`` ends at +69.1 ps.
+
+The levers were taken in the plan's order. Placement density and the band blockages set the
+band densities, the fences placed the stages, leakage recovery set the Vt mix, and the band
+straps held the drop. No RTL change was made. Two changes came from the project's own checks
+after the trial. The utilization check found 71.5% of the core in cells and SRAMs over the
+placement density of 0.70, which the placer had already raised to 0.75, so 0.75 is now the
+setting. The scan check found a scan-enable net with 68 loads after setup repair had removed a
+buffer of the tree, so the tree's buffers are kept from placement on.
+
+Global routing ended with no overflow. Its mean demand by band and layer on the layout of run
+016, from the route guides (``make compact-congestion``, against the tracks left after the 25%
+adjustment):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+   * - North
+     - 10.9%
+     - 21.0%
+     - 21.7%
+     - 12.4%
+     - 23.5%
+     - 10.1%
+   * - Bus band
+     - 33.5%
+     - 32.4%
+     - 67.1%
+     - 10.1%
+     - 64.8%
+     - 10.1%
+   * - South
+     - 19.4%
+     - 38.7%
+     - 47.9%
+     - 11.4%
+     - 28.1%
+     - 4.2%
+
+The bus band's M4 and M6 are the fullest layer and band pairs in the die, with tiles of 4.56 um
+up to 85%. The router's own tightest area lies in the histogram channel at (60.4, 70.7) um and
+asks for 92% of what detailed routing fills, and no gcell edge ends over its capacity.
+
+Area, power and IR drop
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The final layout of run 016 has 32,218 standard cells, 326 of them spares, with 5,283.4 um2 of
+cell area (release 1.1: 32,053 and 5,264.4 um2). Cells and SRAMs fill 71.4% of the core, against
+68.1% on the floorplan (release 1.1: 56.5% and 54.1%), and fill and taps take the rest. The die is
+12,860.87 um2, 20.0% under release 1.1's 16,070.66 um2.
+
+The workload power at TT is 38.65 mW (release 1.1: 38.9 mW), of which the SRAMs take 29.0 mW:
+15.0 mW that their views give and the 14 mW of the specification's estimates, which the sign-off
+adds to them, so the SRAM share is about twice the estimates alone. The static drop is 1.46%
+(10.2 mV) on VDD and 1.24% on VSS, worst in the bus band at the image-bus input buffers by the
+west pins (``make compact-ir``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - VDD, worst (mean)
+     - VSS, worst (mean)
+   * - North
+     - 1.41% (0.69%)
+     - 1.22% (0.49%)
+   * - Bus band
+     - 1.46% (0.82%)
+     - 1.24% (0.64%)
+   * - South
+     - 0.86% (0.33%)
+     - 0.74% (0.17%)
+
+Standard-cell leakage at TT is 50.40 uW before recovery and 34.64 uW after (release 1.1: 47.41
+and 47.33 uW), of which the clock network takes 4.25 uW. Leakage recovery returned 3,715 LVT and
+2,052 SLVT cells to RVT. The Vt shares are 5.5% SLVT, 12.7% LVT and 81.7% RVT without the spares,
+the figure against the limit, and 5.5%, 12.6% and 81.9% with them.

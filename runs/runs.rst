@@ -2,7 +2,7 @@ Runs
 ====
 
 Each deciding run of the layout flow has a record in this folder. Runs 001 to 006 had a die of
-177.336 x 90.720 um, and run 007 on has the 2:1 die of 179.280 x 89.640 um. Setup and hold are those of the
+177.336 x 90.720 um, and runs 007 to 014 have the 2:1 die of 179.280 x 89.640 um. Setup and hold are those of the
 functional mode, at SS and FF, from sign-off where it ran and from the flow otherwise. Area is
 the standard-cell area without fill and taps.
 
@@ -144,13 +144,33 @@ the standard-cell area without fill and taps.
      - 1
      - 0
      - 5,328 um2
+   * - 015
+     - compact stages of ``9fcccfd``, placement density 0.70
+     - compact trial: placement, route, IR check and sign-off (FAIL on ``record`` only)
+     - +24.3 ps
+     - 0
+     - +8.8 ps
+     - 0
+     - 0
+     - 5,290 um2
+   * - 016
+     - ``04a2316``
+     - compact full sign-off with ``--record``, PASS, own checks and views
+     - +24.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 5,283 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
 which added none to the one gcell edge that 1.0 left one track over its adjusted capacity. Rows
-012 on give the figures of the grade2 configuration, speed grade 2 at 888 ps, whose global route
+012 to 014 give the figures of the grade2 configuration, speed grade 2 at 888 ps, whose global route
 also ends one track over on one gcell edge. The flow's figures of run 012 are on its own
-extraction, since that layout was not signed off.
+extraction, since that layout was not signed off. Rows 015 on give the figures of the compact
+configuration, the derivative of release 1.1 in a die of 160.380 x 80.190 um, whose global
+route ends with no overflow.
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run
