@@ -77,7 +77,7 @@ a sign is stated.
 The mean of the filter output is B/1024, so the threshold is the mean times the gain, truncated
 once, plus the offset. The zero rule of the corrected bin comes before the saturation rule,
 because D[i] <= 0 also satisfies c[i] >= D[i]. For a peak the denominator of o is positive and
-|y[n+1] - y[n-1]| never exceeds it, so the clamp only guards the format. trunc rounds toward zero.
+``|y[n+1] - y[n-1]|`` never exceeds it, so the clamp only guards the format. trunc rounds toward zero.
 
 The four strongest peaks are kept, ranked by y[n]. On equal y[n] the earlier bin ranks first. A
 kept peak with y[n] > T becomes an echo, strongest first. Of these, the first L are sent, with L
