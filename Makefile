@@ -16,7 +16,7 @@ STAMPS = build/stamps
 COMMON = flow/settings.tcl flow/load.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
 LATE = flow/shift_mode.tcl flow/report_scenes.tcl
 
-.PHONY: all ci bench ci-flow synth floorplan place checks equivalence early check-floorplan \
+.PHONY: all ci ci-checks bench ci-flow synth floorplan place checks equivalence early check-floorplan \
     check-floorplan-case signoff cts route finish gds picture leakage clean FORCE
 .DELETE_ON_ERROR:
 
@@ -198,10 +198,18 @@ picture: $(PICTURE_DEF)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-ci: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
+# The mutant proofs read only the grade's patched sources and run on one core each, so they run
+# beside the rest of CI and are waited for at its end.
+ci: grade2-source
+	@mkdir -p $(FORMAL)
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE= > $(FORMAL)/mutant_proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory ci-checks; status=$$?; \
+	wait $$proofs || { tail -20 $(FORMAL)/mutant_proofs.log; exit 1; }; \
+	grep -E "successful proof|failed assertion" $(FORMAL)/mutant_proofs.log; exit $$status
+
+ci-checks: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci mutant-proofs \
-    compact-ci
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) build/signoff
