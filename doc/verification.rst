@@ -159,6 +159,20 @@ The checks that the sign-off command does not make are in ``scripts/`` with make
    * - ``check-views``
      - The abstract against the final DEF, each timing view against the block's own timing at
        its corner, and each boundary SDC read on the netlist with no warning
+   * - ``compact-spares``
+     - Compact derivative: every spare group and ``ring_clk`` spare flop present, placed and
+       RVT, every spare input on a spare tie cell, no spare gate output on a net, every spare
+       flop on an ungated leaf of its clock and on a scan chain with its output feeding only
+       the chain; writes the spare list
+   * - ``check_vt.py --exclude spare_``
+     - Compact derivative: the Vt shares without the spares, which are judged, beside the
+       shares with them
+
+The spare check's failing case (``make compact-spares-case``) spoils a copy of the compact
+derivative's final DEF three ways, a group's XOR renamed out of the spares, a NAND input
+untied and a spare flop's clock pin cut, and must report all three. The compact floorplan
+check's failing case (``make compact-check-floorplan-case``) moves the first histogram pin to
+the south edge. ``check_vt.py --exclude`` fails when no instance has the prefix.
 
 Known gaps
 ----------
