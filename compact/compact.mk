@@ -125,8 +125,9 @@ compact-check-floorplan-case: $(COMPACT_FLOW)/1_floorplan.odb
 	    scripts/check_floorplan.tcl > /dev/null
 	grep "hist_tdata\[0\] is on the south side, not north" $(COMPACT_FLOW)/check_floorplan_case.log
 
-compact-ci: compact-bench compact-place compact-checks-constraints compact-early compact-check-floorplan \
-    compact-check-floorplan-case
+# CI leaves the constraint checks of the placed derivative to the early sign-off, which reads the
+# same constraints, to stay within its time.
+compact-ci: compact-bench compact-place compact-early compact-check-floorplan compact-check-floorplan-case
 
 # worst setup slack by unit and port path, placed with estimated wires and final with extraction,
 # beside release 1.1's final layout
