@@ -31,6 +31,8 @@ Sign-off
     56f3a0591f3b3864...  build/compact/flow/6_final.def
     SIGNOFF PASS vanderhoof_hpu_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+Setup is the worst of the register and output checks, as the sign-off's figures give it:
+
 .. list-table::
    :header-rows: 1
 
@@ -41,10 +43,10 @@ Sign-off
    * - Setup, ``func``
      - +24.5 ps
      - +235.5 ps
-     - +318.2 ps
+     - +297.6 ps
    * - Setup, ``shift``
      - +544.5 ps
-     - +663.0 ps
+     - +662.9 ps
      - +731.0 ps
    * - Hold, ``func`` and ``shift``
      - +25.3 ps

@@ -162,6 +162,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,283 um2
+   * - 017
+     - ``1dca323`` (``v1.3``), clean checkout
+     - full sign-off of 1.0, eco1, grade2 and compact, and release run of compact, PASS
+     - +24.5 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 5,283 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
