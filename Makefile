@@ -212,10 +212,11 @@ ci-checks: bench ci-flow equivalence early check-floorplan check-floorplan-case 
     eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) build/signoff
 
 include flow/views.mk
 include eco/eco1.mk
 include grade2/grade2.mk
 include compact/compact.mk
+include eco2/eco2.mk
 include tests/mutants.mk
