@@ -23,6 +23,10 @@ EQUIVALENCE_JOBS = tools/eqcheck_synthesis.yaml tools/eqcheck_layout.yaml
 # of the bench's top module follows the command.
 SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --top
 
+# RTL simulation: Poppy in four states, with the specify blocks of the kit's clock gate cell off.
+# The name of the bench's top module follows the command.
+SIMULATE_RTL = poppy sim -nospecify --timescale 1ns/1ps --top
+
 # ECO: eqcheck compares the released layout with the new synthesis, and its report gives the
 # points that differ
 ECO_POINTS = python3 tools/eco_points.py
