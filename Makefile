@@ -215,6 +215,7 @@ clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) build/signoff
 
 include flow/views.mk
+include flow/variant.mk
 include eco/eco1.mk
 include grade2/grade2.mk
 include compact/compact.mk

@@ -7,115 +7,31 @@ COMPACT_SETTINGS = SETTINGS=compact/settings.tcl
 COMPACT_COMMON = $(COMMON) compact/settings.tcl
 COMPACT_NETLIST = $(ECO1_SYNTH)/$(DESIGN).v
 
-.PHONY: compact-floorplan compact-place compact-checks-constraints compact-cts compact-route compact-finish \
-    compact-leakage compact-gds compact-early compact-check-floorplan compact-check-floorplan-case compact-bench \
-    compact-checks compact-views signoff-compact compact-ci compact-picture compact-ir compact-units \
-    compact-congestion
-
-# compact_stage STAGE SCRIPT [SETTINGS] runs one Tcl stage of the derivative, with its log beside its database
-compact_stage = @mkdir -p $(COMPACT_FLOW); $(COMPACT_SETTINGS) $(3) $(LAYOUT) $(COMPACT_FLOW)/$(1).log $(2) > /dev/null \
-    || { tail -20 $(COMPACT_FLOW)/$(1).log; exit 1; }
+.PHONY: compact-bench compact-check-floorplan-case compact-ci compact-picture compact-ir compact-units \
+    compact-congestion compact-spares compact-spares-case
 
 # floorplan of release 1.0 at 68%, with the stage fences, the band blockage and the band straps
-$(COMPACT_STAMPS)/floorplan: $(COMPACT_NETLIST) FORCE
-	$(call stamp,$(COMPACT_NETLIST) $(COMPACT_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-	    flow/scan_swap.tcl flow/power_grid.tcl grade2/fences.tcl compact/floorplan.tcl compact/band_straps.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/1_floorplan.odb: $(COMPACT_STAMPS)/floorplan
-	$(call compact_stage,1_floorplan,compact/floorplan.tcl)
-	@grep -E "^(outline|fence|band)" $(COMPACT_FLOW)/1_floorplan.log
+COMPACT_FLOORPLAN = compact/floorplan.tcl
+COMPACT_FLOORPLAN_INPUTS = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/scan_swap.tcl flow/power_grid.tcl \
+    grade2/fences.tcl compact/floorplan.tcl compact/band_straps.tcl
+COMPACT_FLOORPLAN_REPORT = @grep -E "^(outline|fence|band)" $(COMPACT_FLOW)/1_floorplan.log
+COMPACT_CHECK_FLOORPLAN_LINES = ^(utilization|outline)
 
 # first placement, spare cells and scan chains
-$(COMPACT_STAMPS)/scan: $(COMPACT_FLOW)/1_floorplan.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/1_floorplan.odb $(COMPACT_COMMON) compact/scan_chains.tcl compact/spares.tcl \
-	    flow/scan_stitch.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/2_1_scan.odb: $(COMPACT_STAMPS)/scan
-	$(call compact_stage,2_1_scan,compact/scan_chains.tcl)
-	@grep -E "^spare ring|^scan chain" $(COMPACT_FLOW)/2_1_scan.log; grep -c "^spare group" $(COMPACT_FLOW)/2_1_scan.log
+COMPACT_SCAN = compact/scan_chains.tcl
+COMPACT_SCAN_INPUTS = compact/scan_chains.tcl compact/spares.tcl flow/scan_stitch.tcl
+COMPACT_SCAN_REPORT = @grep -E "^spare ring|^scan chain" $(COMPACT_FLOW)/2_1_scan.log; grep -c "^spare group" $(COMPACT_FLOW)/2_1_scan.log
 
-$(COMPACT_STAMPS)/global: $(COMPACT_FLOW)/2_1_scan.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_1_scan.odb $(COMPACT_COMMON) compact/global_place.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/2_2_global.odb: $(COMPACT_STAMPS)/global
-	$(call compact_stage,2_2_global,compact/global_place.tcl)
+COMPACT_GLOBAL = compact/global_place.tcl
+COMPACT_PLACE = compact/detail_place.tcl
+COMPACT_PLACE_INPUTS = flow/detail_place.tcl compact/detail_place.tcl
+COMPACT_PLACE_REPORT = @grep -E "^(worst slack|tns|scan_en tree)" $(COMPACT_FLOW)/2_place.log
 
-$(COMPACT_STAMPS)/resize: $(COMPACT_FLOW)/2_2_global.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_2_global.odb $(COMPACT_COMMON) flow/resize.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/2_3_resize.odb: $(COMPACT_STAMPS)/resize
-	$(call compact_stage,2_3_resize,flow/resize.tcl)
+$(eval $(call variant_stages,compact,COMPACT))
 
-$(COMPACT_STAMPS)/place: $(COMPACT_FLOW)/2_3_resize.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_3_resize.odb $(COMPACT_COMMON) flow/detail_place.tcl compact/detail_place.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/2_place.odb: $(COMPACT_STAMPS)/place
-	$(call compact_stage,2_place,compact/detail_place.tcl)
-	@grep -E "^(worst slack|tns|scan_en tree)" $(COMPACT_FLOW)/2_place.log
-
-compact-floorplan: $(COMPACT_FLOW)/1_floorplan.odb
-compact-place: $(COMPACT_FLOW)/2_place.odb
-
-# constraint checks on the placed design, one mode at a time
-$(COMPACT_STAMPS)/checks: $(COMPACT_FLOW)/2_place.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_place.odb $(COMPACT_COMMON) flow/check_constraints.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/checks.done: $(COMPACT_STAMPS)/checks
-	$(call compact_stage,check_func,flow/check_constraints.tcl,MODE=func)
-	$(call compact_stage,check_shift,flow/check_constraints.tcl,MODE=shift)
-	@touch $@
-
-compact-checks-constraints: $(COMPACT_FLOW)/checks.done
-
-# clock tree, route, finish and leakage recovery, as the flow's stages
-$(COMPACT_STAMPS)/cts: $(COMPACT_FLOW)/2_place.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/2_place.odb $(COMPACT_COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/3_cts.odb: $(COMPACT_STAMPS)/cts
-	$(call compact_stage,3_cts,flow/cts.tcl)
-	@grep "^scene" $(COMPACT_FLOW)/3_cts.log | tail -4
-
-$(COMPACT_STAMPS)/route: $(COMPACT_FLOW)/3_cts.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/3_cts.odb $(COMPACT_COMMON) $(LATE) flow/route.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/4_route.odb: $(COMPACT_STAMPS)/route
-	$(call compact_stage,4_route,flow/route.tcl)
-	@grep "^scene" $(COMPACT_FLOW)/4_route.log | tail -4
-
-$(COMPACT_STAMPS)/finish: $(COMPACT_FLOW)/4_route.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/4_route.odb $(COMPACT_COMMON) $(LATE) flow/finish.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/5_final.odb: $(COMPACT_STAMPS)/finish
-	$(call compact_stage,5_final,flow/finish.tcl)
-	@grep "^scene" $(COMPACT_FLOW)/5_final.log | tail -4
-
-$(COMPACT_STAMPS)/leakage: $(COMPACT_FLOW)/5_final.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/5_final.odb $(COMPACT_FLOW)/5_final.spef $(COMPACT_COMMON) $(LATE) flow/leakage.tcl,$(LAYOUT))
-$(COMPACT_FLOW)/6_final.odb: $(COMPACT_STAMPS)/leakage
-	$(call compact_stage,6_final,flow/leakage.tcl)
-	@grep -E "^(swapped|scene)" $(COMPACT_FLOW)/6_final.log | tail -5
-
-$(COMPACT_STAMPS)/gds: $(COMPACT_FLOW)/6_final.odb FORCE
-	$(call stamp,$(COMPACT_FLOW)/6_final.def flow/stream_gds.py,$(STREAM))
-$(COMPACT_FLOW)/6_final.gds: $(COMPACT_STAMPS)/gds
-	$(STREAM) $(COMPACT_FLOW)/6_final.def $@ > $(COMPACT_FLOW)/6_final_gds.log 2>&1 \
-	    || { tail -20 $(COMPACT_FLOW)/6_final_gds.log; exit 1; }
-
-compact-cts: $(COMPACT_FLOW)/3_cts.odb
-compact-route: $(COMPACT_FLOW)/4_route.odb
-compact-finish: $(COMPACT_FLOW)/5_final.odb
-compact-leakage: $(COMPACT_FLOW)/6_final.odb
-compact-gds: $(COMPACT_FLOW)/6_final.gds
-
-# sign-off of constraints and taps on the placed design, and the bench of release 1.1
-SIGNOFF_COMPACT = signoff run signoff/$(DESIGN)_compact.toml
-
-compact-early: $(COMPACT_FLOW)/2_place.odb
-	$(SIGNOFF_COMPACT) --early $(COMPACT_FLOW)/2_place.def --out build/signoff/compact_early
-
+# testbench of release 1.1, with the derivative's sign-off configuration
 compact-bench: $(ECO1)/patched
 	$(SIGNOFF_COMPACT) --only lock,design,bench --out build/signoff/compact_bench
-
-# floorplan and scan targets, on the floorplan and on the placed design
-check_compact_floorplan = $(COMPACT_SETTINGS) DEF=$(1) $(LAYOUT_CHECK) -log $(2) scripts/check_floorplan.tcl > /dev/null \
-    || { tail -20 $(2); exit 1; }
-
-compact-check-floorplan: $(COMPACT_FLOW)/2_place.odb
-	$(call check_compact_floorplan,$(COMPACT_FLOW)/1_floorplan.def,$(COMPACT_FLOW)/check_floorplan.log)
-	@grep -E "^(utilization|outline)" $(COMPACT_FLOW)/check_floorplan.log
-	$(call check_compact_floorplan,$(COMPACT_FLOW)/2_place.def,$(COMPACT_FLOW)/check_placement.log)
-	@tail -1 $(COMPACT_FLOW)/check_placement.log
 
 # the same check on the floorplan with the histogram's first pin moved to the south edge must fail
 compact-check-floorplan-case: $(COMPACT_FLOW)/1_floorplan.odb
@@ -170,37 +86,26 @@ compact-spares-case: $(COMPACT_FLOW)/6_final.odb
 	grep "spare_g06_nand2_0/A is not tied by a spare tie cell" $(COMPACT)/checks/spares_case.log
 	grep "spare_g07_flop is clocked from no port, not clk" $(COMPACT)/checks/spares_case.log
 
-# the project's own checks on the final layout, with their results under build/compact/checks: the
-# floorplan at 68% and the scan chains, and the Vt mix judged without the spares
-COMPACT_CHECKS = $(COMPACT_SETTINGS) CHECKS=$(COMPACT)/checks NETLIST=$(COMPACT_FLOW)/6_final.v \
-    CHECK_DEF=$(COMPACT_FLOW)/6_final.def SKEW_DEF=$(COMPACT_FLOW)/6_final.def SKEW_SPEF=$(COMPACT_FLOW)/6_final.spef \
-    LEAKAGE_DEFS="$(COMPACT_FLOW)/5_final.def $(COMPACT_FLOW)/6_final.def" \
-    RESET_NETLISTS="$(COMPACT_NETLIST) $(COMPACT_FLOW)/6_final.v"
+# final layout
+# The own checks, under build/compact/checks, check the floorplan at 68% before the scan chains of
+# the final layout, judge the Vt mix without the spares, and end with the spare check and its
+# failing case. The views are followed by the spare list.
+define COMPACT_FLOORPLAN_CHECKS
+$(call variant_floorplan_check,COMPACT,$(COMPACT_FLOW)/1_floorplan.def,$(COMPACT)/checks/check_floorplan.log)
+@grep -E "^(utilization|check_floorplan)" $(COMPACT)/checks/check_floorplan.log
+$(call variant_floorplan_check,COMPACT,$(COMPACT_FLOW)/6_final.def,$(COMPACT)/checks/check_final.log)
+@grep -E "^(chain|scan_en|check_floorplan)" $(COMPACT)/checks/check_final.log
+endef
+COMPACT_OWN_CHECKS = scan-shift reset-x check-utilization check-skew report-leakage
+define COMPACT_MORE_CHECKS
+python3 scripts/band_density.py $(COMPACT_FLOW)/6_final.def
+python3 scripts/check_vt.py --report $(COMPACT_FLOW)/6_final.def
+python3 scripts/check_vt.py --exclude spare_ $(COMPACT_FLOW)/6_final.def
+endef
+COMPACT_CHECK_TARGETS = compact-spares compact-spares-case
+COMPACT_VIEW_TARGETS = compact-spares
 
-compact-checks: $(COMPACT_FLOW)/6_final.gds
-	@mkdir -p $(COMPACT)/checks
-	$(call check_compact_floorplan,$(COMPACT_FLOW)/1_floorplan.def,$(COMPACT)/checks/check_floorplan.log)
-	@grep -E "^(utilization|check_floorplan)" $(COMPACT)/checks/check_floorplan.log
-	$(call check_compact_floorplan,$(COMPACT_FLOW)/6_final.def,$(COMPACT)/checks/check_final.log)
-	@grep -E "^(chain|scan_en|check_floorplan)" $(COMPACT)/checks/check_final.log
-	$(MAKE) --no-print-directory $(COMPACT_CHECKS) scan-shift reset-x check-utilization check-skew report-leakage
-	python3 scripts/band_density.py $(COMPACT_FLOW)/6_final.def
-	python3 scripts/check_vt.py --report $(COMPACT_FLOW)/6_final.def
-	python3 scripts/check_vt.py --exclude spare_ $(COMPACT_FLOW)/6_final.def
-	$(MAKE) --no-print-directory compact-spares compact-spares-case
-
-# hand-off views of the derivative, read back as those of 1.0, with the spare list beside them
-COMPACT_VIEWS = $(COMPACT_SETTINGS) VIEWS=$(COMPACT)/views FINAL=$(COMPACT_FLOW)/6_final VIEWS_STAMP=$(COMPACT_STAMPS)/views
-
-compact-views: $(COMPACT_FLOW)/6_final.gds
-	$(MAKE) --no-print-directory $(COMPACT_VIEWS) check-views check-views-case
-	$(MAKE) --no-print-directory compact-spares
-
-# sign-off of the derivative, after its build and own checks, then its views
-signoff-compact: compact-gds compact-checks
-	sha256sum $(COMPACT_FLOW)/6_final.def
-	$(SIGNOFF_COMPACT) --out build/signoff/compact -j 8
-	$(MAKE) --no-print-directory compact-views
+$(eval $(call variant_final,compact,COMPACT))
 
 # static drop by band, from the sign-off's IR check of the derivative
 compact-ir:

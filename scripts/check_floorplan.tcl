@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/scan_procs.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -305,66 +306,11 @@ foreach layer [lsort -unique [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER) M\
 }
 
 # scan chains, once the cells are placed
-# loads_through_buffers gives the pins and ports that a net reaches through buffers and inverters
-proc loads_through_buffers {net} {
-    set pins {}
-    set ports {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set nets [lassign $nets net]
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend nets [$out getNet]
-                    }
-                }
-            } else {
-                lappend pins $iterm
-            }
-        }
-        foreach term [$net getBTerms] {
-            lappend ports [$term getName]
-        }
-    }
-    list $pins $ports
-}
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-proc clock_of {inst} {
-    set net [[$inst findITerm CLK] getNet]
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set source [driver_of $net]
-        if {$source eq "NULL"} {
-            return ""
-        }
-        set cell [$source getInst]
-        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
-        if {[$cell findITerm $input] eq "NULL"} {
-            return ""
-        }
-        set net [[$cell findITerm $input] getNet]
-    }
-    return ""
-}
 proc first_stage {inst} {
     set net [[$inst findITerm D] getNet]
     while {$net ne "NULL" && [set source [driver_of $net]] ne "NULL"} {
         set sender [$source getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$sender getMaster] getName]]} {
+        if {[is_buffer $sender]} {
             set net [[$sender findITerm A] getNet]
         } elseif {[$sender findITerm CLK] ne "NULL"} {
             return [expr {[clock_of $sender] ne [clock_of $inst]}]
@@ -384,23 +330,7 @@ if {$placed} {
             fail "scan_in\[$chain\] is missing"
             continue
         }
-        set net [$term getNet]
-        set flops {}
-        while 1 {
-            lassign [loads_through_buffers $net] pins ports
-            set next {}
-            foreach pin $pins {
-                if {[[$pin getMTerm] getName] eq "SI"} {
-                    lappend next [$pin getInst]
-                }
-            }
-            if {[llength $next] != 1 || [llength $flops] > [llength $cells]} {
-                break
-            }
-            set inst [lindex $next 0]
-            lappend flops $inst
-            set net [[$inst findITerm QN] getNet]
-        }
+        lassign [scan_chain [$term getNet] [llength $cells]] flops ports
         set end [lsearch -all -inline -glob $ports scan_out*]
         if {[llength $end] != 1 || [lindex $end 0] ne "scan_out\[$chain\]"} {
             fail "chain $chain ends at [expr {[llength $end] ? [join $end] : "no scan output"}] after [llength $flops] flops"
@@ -449,7 +379,7 @@ if {$placed} {
                 continue
             }
             set inst [$iterm getInst]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            if {[is_buffer $inst]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal]} {
                         lappend nets [$out getNet]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source scripts/scan_procs.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L SL} {
@@ -16,67 +17,33 @@ proc fail {text} {
     lappend ::failures $text
 }
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-# clock_path follows a clock pin back to its port, and gives the port and the cells on the way
-proc clock_path {iterm} {
-    set net [$iterm getNet]
-    set cells {}
-    while {$net ne "NULL"} {
-        if {[llength [$net getBTerms]]} {
-            return [list [[lindex [$net getBTerms] 0] getName] $cells]
-        }
-        set source [driver_of $net]
-        if {$source eq "NULL"} {
-            break
-        }
-        set inst [$source getInst]
-        set cell [[$inst getMaster] getName]
-        lappend cells $cell
-        set input [expr {[string match ICG* $cell] ? "CLK" : "A"}]
-        if {[$inst findITerm $input] eq "NULL"} {
-            break
-        }
-        set net [[$inst findITerm $input] getNet]
-    }
-    return [list "" $cells]
-}
-
-# scan chains, walked from each scan input through buffers
+# scan chains, walked from each scan input
 set chain_of {}
 foreach term [$block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+    if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain] || [$term getNet] eq "NULL"} {
         continue
     }
-    set nets [list [$term getNet]]
-    set seen 0
-    while {[llength $nets] && $seen < 100000} {
-        set nets [lassign $nets net]
-        incr seen
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set pin [[$iterm getMTerm] getName]
-            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
-            } elseif {$pin eq "SI"} {
-                dict set chain_of [$inst getName] $chain
-                set next [[$inst findITerm QN] getNet]
-                if {$next ne "NULL"} {
-                    lappend nets $next
-                }
-            }
-        }
+    foreach inst [lindex [scan_chain [$term getNet] [llength [$block getInsts]]] 0] {
+        dict set chain_of [$inst getName] $chain
     }
+}
+
+# taken spares, one a line with its function after the name
+set taken {}
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+    if {![file readable $::env(SPARES_TAKEN)]} {
+        puts "check_spares: taken list $::env(SPARES_TAKEN) not found"
+        exit 1
+    }
+    set channel [open $::env(SPARES_TAKEN)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
+        }
+        regexp {^\s*(\S+)(.*)$} $line -> name function
+        dict set taken $name [string trim $function]
+    }
+    close $channel
 }
 
 # expected groups: gates, a scan flop and two tie cells each, and the ring_clk flops
@@ -121,13 +88,27 @@ dict for {name inst} $spares {
         fail "$name is not a spare of the plan"
     }
 }
+dict for {name function} $taken {
+    if {[$block findInst $name] eq "NULL"} {
+        fail "taken spare $name does not exist"
+    } elseif {![dict exists $expected $name]} {
+        fail "taken spare $name is not a spare of the plan"
+    }
+}
 
 # connections
+# A taken spare may have its inputs untied and its outputs loaded, and a taken flop's QN may feed
+# logic beside its chain. Its clock, scan enable and chain stay as placed.
 set list {}
 dict for {name inst} $spares {
     set cell [[$inst getMaster] getName]
+    set used [dict exists $taken $name]
     lassign [$inst getLocation] x y
     set place [format "%.3f %.3f %s" [expr {double($x) / $micron}] [expr {double($y) / $micron}] [$inst getOrient]]
+    if {[string match TIE* $cell] && $used} {
+        lappend list [list $name $cell $place]
+        continue
+    }
     if {[string match TIE* $cell]} {
         set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
         foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
@@ -148,7 +129,7 @@ dict for {name inst} $spares {
         }
         set net [$iterm getNet]
         if {[$iterm isOutputSignal]} {
-            if {$pin eq "QN"} {
+            if {$pin eq "QN" || $used} {
                 continue
             }
             if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -156,7 +137,7 @@ dict for {name inst} $spares {
             }
             continue
         }
-        if {$pin in {CLK SE SI}} {
+        if {$pin in {CLK SE SI} || $used} {
             continue
         }
         set source [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
@@ -171,7 +152,7 @@ dict for {name inst} $spares {
     }
 
     # flops: an ungated leaf of their clock, on a chain, and an output that feeds only the chain
-    lassign [clock_path [$inst findITerm CLK]] clock cells
+    lassign [port_path [$inst findITerm CLK]] clock cells
     set expected_clock [expr {[string match spare_ring_* $name] ? "ring_clk" : "clk"}]
     if {$clock ne $expected_clock} {
         fail "$name is clocked from [expr {$clock eq "" ? "no port" : $clock}], not $expected_clock"
@@ -184,13 +165,20 @@ dict for {name inst} $spares {
     } else {
         set chain [dict get $chain_of $name]
     }
+    if {$used} {
+        lassign [port_path [$inst findITerm SE]] enable cells
+        if {$enable ne "scan_en" || [llength [lsearch -all -regexp -not $cells {^(BUF|HB|INV)}]]
+                || [llength [lsearch -all -glob $cells INV*]] % 2} {
+            fail "$name/SE is not on scan_en"
+        }
+    }
     set output [[$inst findITerm QN] getNet]
-    if {$output ne "NULL"} {
+    if {!$used && $output ne "NULL"} {
         foreach iterm [$output getITerms] {
             if {[$iterm isOutputSignal]} {
                 continue
             }
-            if {[[$iterm getMTerm] getName] ne "SI" && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+            if {[[$iterm getMTerm] getName] ne "SI" && ![is_buffer [$iterm getInst]]} {
                 fail "$name/QN drives [[$iterm getInst] getName]/[[$iterm getMTerm] getName] outside the chain"
             }
         }
@@ -201,8 +189,15 @@ dict for {name inst} $spares {
 
 if {[info exists ::env(SPARE_LIST)]} {
     set channel [open $::env(SPARE_LIST) w]
-    puts $channel "# name cell x_um y_um orientation \[clock_net clock chain\]"
+    set header "# name cell x_um y_um orientation \[clock_net clock chain\]"
+    if {[dict size $taken]} {
+        append header " \[taken: function\]"
+    }
+    puts $channel $header
     foreach entry [lsort -dictionary -index 0 $list] {
+        if {[dict exists $taken [lindex $entry 0]]} {
+            lappend entry "taken: [dict get $taken [lindex $entry 0]]"
+        }
         puts $channel [join $entry " "]
     }
     close $channel
@@ -216,6 +211,9 @@ dict for {name inst} $spares {
 }
 puts [format "check_spares: %d spare cells in %d groups and %d ring_clk flops, %d flops, %.1f um2" \
     [dict size $spares] $::env(SPARE_GROUPS) $ring_spares $flops $area]
+if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
+    puts "check_spares: [dict size $taken] taken in $::env(SPARES_TAKEN): [join [lsort -dictionary [dict keys $taken]]]"
+}
 if {[llength $failures]} {
     puts "check_spares: [llength $failures] faults"
     foreach failure [lrange $failures 0 19] {

@@ -6,7 +6,7 @@ SKEW_SPEF ?=
 
 .PHONY: scan-shift scan-shift-case reset-x reset-x-case check-utilization check-utilization-case \
     check-vt check-vt-case report-vt check-skew check-skew-case report-leakage report-leakage-case \
-    prove-peak-mutant prove-peak-mutant-case
+    prove-peak-mutant prove-peak-mutant-case spares-taken-case
 
 # cell models
 # The platform models only the RVT cells, so the LVT and SLVT cells get renamed copies.
@@ -111,6 +111,38 @@ report-leakage: $(LEAKAGE_DEFS)
 report-leakage-case:
 	! $(MAKE) --no-print-directory report-leakage CHECK_DEF=tests/cases/no_cells.def
 	grep "no standard cells" $(CHECKS)/leakage_no_cells.log
+
+# spare cells taken by a metal-only fix
+# A copy of SPARE_DEF has the A input of each spare in CUT_SPARES untied, and the spare check of
+# the compact derivative reads it with the taken list TAKEN_SPARES. The check must fail on each cut
+# spare that is off the list, on none that is on it, and list those with their function. The list
+# written here takes spare_g05_nand2_0.
+SPARE_DEF ?= build/compact/flow/6_final.def
+CUT_SPARES ?= spare_g05_nand2_0 spare_g06_nor2_0
+SPARES_CASE = $(CHECKS)/spares_taken
+TAKEN_SPARES ?= $(SPARES_CASE)/taken.txt
+
+$(SPARES_CASE)/taken.txt: FORCE
+	@mkdir -p $(@D)
+	printf '%s\n' '# spare function' 'spare_g05_nand2_0 NAND of the failing case' > $@
+
+spares-taken-case: $(SPARE_DEF) $(TAKEN_SPARES)
+	@mkdir -p $(SPARES_CASE)
+	@for spare in $(CUT_SPARES); do \
+	    grep -q " ( $$spare A )" $(SPARE_DEF) || { echo "$$spare/A is on no net of $(SPARE_DEF)"; exit 1; }; \
+	done
+	sed $(foreach spare,$(CUT_SPARES),-e 's/ ( $(spare) A )//') $(SPARE_DEF) > $(SPARES_CASE)/cut_spares.def
+	! SPARES_TAKEN=$(TAKEN_SPARES) \
+	    $(call check_spares,$(SPARES_CASE)/cut_spares.def,$(SPARES_CASE)/spares.txt,$(SPARES_CASE)/check.log)
+	@sed -n '/^check_spares:/,$$p' $(SPARES_CASE)/check.log
+	@for spare in $(CUT_SPARES); do \
+	    if grep -q "^\s*$$spare\b" $(TAKEN_SPARES); then \
+	        sed -n '/^check_spares: [0-9]* faults/,$$p' $(SPARES_CASE)/check.log | grep "$$spare\b" && exit 1; \
+	        grep "^$$spare .* taken: " $(SPARES_CASE)/spares.txt || exit 1; \
+	    else \
+	        grep "$$spare/A is not tied by a spare tie cell" $(SPARES_CASE)/check.log || exit 1; \
+	    fi; \
+	done
 
 # The mutant of hpu_peak that loads the zone on filt_first alone, without filt_valid, changes no
 # output, because the filter's filt_first implies its filt_valid in every state after a reset. The
