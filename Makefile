@@ -147,6 +147,7 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-eco1
 	$(MAKE) --no-print-directory signoff-grade2
 	$(MAKE) --no-print-directory signoff-compact
+	$(MAKE) --no-print-directory signoff-eco2
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
@@ -209,7 +210,7 @@ ci: grade2-source
 
 ci-checks: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci
+    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci eco2-ci
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) build/signoff

@@ -288,6 +288,23 @@ for number, (name, master, x, y, orientation) in enumerate(cells):
         width, height = height, width
     unit_shapes[unit[number]].insert(db.Box(x, y, x + width, y + height))
 
+# spares that an ECO took, from its list of taken spares, ringed so that they show at this scale
+taken_entry = None
+if os.environ.get("TAKEN_SPARES"):
+    taken = {line.split()[0] for line in open(os.environ["TAKEN_SPARES"])
+             if line.strip() and not line.startswith("#")}
+    taken_shapes = layer(0xff2a00, 0xff2a00)
+    found = 0
+    for name, master, x, y, orientation in cells:
+        if name in taken:
+            width, height = (um(value) for value in masters[master])
+            frame(taken_shapes, db.Box(x, y, x + width, y + height).enlarged(um(1.2)), um(0.35))
+            found += 1
+    if found != len(taken):
+        sys.exit(f"{definition}: {len(taken) - found} of the taken spares are not in the layout")
+    taken_entry = (f"{found} spares taken by the ECO", taken_shapes, True)
+    print(f"{found} taken spares ringed")
+
 frame(layer(0x909090), core, um(0.15))
 frame(layer(0x000000), die, um(0.3))
 band_shapes = layer(0x000000)
@@ -361,6 +378,8 @@ row_pitch = um(4.2)
 legend_top = die.bottom - reach - um(text_size + 4.0)
 entries = [(string, shapes, False) for (string, _, _), shapes in zip(units, unit_shapes)]
 entries.append(("image bus band", band_shapes, True))
+if taken_entry:
+    entries.append(taken_entry)
 
 # Columns are filled top to bottom and spread over the picture's width. A character of the
 # stroke font is taken as wide as it is high, which covers the wide lower-case letters.

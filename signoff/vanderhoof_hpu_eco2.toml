@@ -136,7 +136,9 @@ reason = "held by the core from before its count request rises until the acknowl
 
 # The ECO is made in metal alone on the compact derivative's final layout: its spare cells are
 # rewired and no cell is added, removed, moved or resized. Only the patch's nets are routed again,
-# on M2 to M5, so M6 and above and their vias are held.
+# on M2 to M5, so M6 and above and their vias are held. M1 is not held, because the new V1 vias'
+# enclosures on the cells' M1 pins count as M1 changes (40 in the trial, run 018); no M1 wire is
+# drawn.
 [frozen]
 start = "build/compact/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
@@ -158,6 +160,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the patch's nets, from the trial (run 018): its new nets, the released nets that gained or lost a
+# pin, the tie nets that lost one, the taken flop's chain net and two neighbours of the rule check
+[[goal]]
+figure = "nets_rerouted"
+min = 44
+max = 44
 
 # a second bench of the same top for the mutants of the extra draws that the first bench missed:
 # the reset release in functional and test mode, the framing error count to 255, and peaks with
