@@ -8,7 +8,7 @@ ECO2_PATCHES = eco/rtl.patch eco/bench.patch $(wildcard eco2/rtl.patch eco2/benc
 ECO2_START = $(COMPACT_FLOW)/6_final
 
 .PHONY: eco2-source eco2-synth eco2-bench eco2-patch eco2-route eco2-finish eco2-paths eco2-spares eco2-picture \
-    eco2-spares-case eco2-ci
+    eco2-spares-case eco2-ci eco2-points eco2-points-case
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/eco2 and take the
@@ -158,7 +158,28 @@ ECO2_CHECK_TARGETS = eco2-spares eco2-spares-case
 ECO2_VIEW_TARGETS = $(COMPACT_VIEWS) $(COMPACT)/views/$(DESIGN).lef eco2-spares
 ECO2_MORE_VIEWS = python3 scripts/compare_lef_pins.py $(COMPACT)/views/$(DESIGN).lef $(ECO2)/views/$(DESIGN).lef
 
+ECO2_SIGNOFF_VIEWS = eco2-views eco2-points eco2-points-case
+
 $(eval $(call variant_final,eco2,ECO2))
+
+# points of the sign-off's equivalence checks: none left against the new synthesis, and against
+# the RTL none in the units that the ECO changes and none in a unit where the compact's check left
+# none; a list with a point in u_input must fail
+ECO2_POINTS = build/signoff/eco2/rtl/points.txt
+ECO2_EQUIV_POINTS = build/signoff/eco2/equiv/points.txt
+COMPACT_POINTS = build/signoff/compact/rtl/points.txt
+
+eco2-points:
+	@test -f $(ECO2_EQUIV_POINTS) || { echo "no points.txt of the equiv check"; exit 1; }
+	@test ! -s $(ECO2_EQUIV_POINTS) || { echo "the equiv check left points"; exit 1; }
+	@echo "equiv: no point left against the new synthesis"
+	python3 eco2/compare_points.py $(COMPACT_POINTS) $(ECO2_POINTS)
+
+eco2-points-case:
+	@mkdir -p $(ECO2)/checks
+	sed '0,/^undecided registers u_filter/s/u_filter\S*/u_input.bank_state[0]/' $(ECO2_POINTS) > $(ECO2)/checks/bad_points.txt
+	! python3 eco2/compare_points.py $(COMPACT_POINTS) $(ECO2)/checks/bad_points.txt > $(ECO2)/checks/bad_points.log
+	grep "u_input.bank_state\[0\] is left in u_input" $(ECO2)/checks/bad_points.log
 
 # CI: the patches, the bench with the new cases and the mutants of the new lines
 eco2-ci: eco2-bench eco2-mutants

@@ -48,6 +48,23 @@ vanderhoof_hpu_eco1,setup_slack_ns,0.020694
 vanderhoof_hpu_eco1,synth_cells,28348
 vanderhoof_hpu_eco1,timed_endpoints,36970
 vanderhoof_hpu_eco1,wire_length_um,220815
+vanderhoof_hpu_eco2,bench_cycles,10549
+vanderhoof_hpu_eco2,bench_cycles_per_histogram,520
+vanderhoof_hpu_eco2,bench_cycles_per_histogram_limit_1,520
+vanderhoof_hpu_eco2,bench_cycles_per_histogram_limit_4,520
+vanderhoof_hpu_eco2,cell_area_um2,5283.37
+vanderhoof_hpu_eco2,core_area_um2,11840.3
+vanderhoof_hpu_eco2,die_area_um2,12860.9
+vanderhoof_hpu_eco2,excepted_endpoints,1959
+vanderhoof_hpu_eco2,exceptions,10
+vanderhoof_hpu_eco2,hold_slack_ns,0.009345
+vanderhoof_hpu_eco2,max_delays_ns,10.941
+vanderhoof_hpu_eco2,period_ns,0.941
+vanderhoof_hpu_eco2,power_mw,38.6548
+vanderhoof_hpu_eco2,setup_slack_ns,0.022567
+vanderhoof_hpu_eco2,synth_cells,28380
+vanderhoof_hpu_eco2,timed_endpoints,37054
+vanderhoof_hpu_eco2,wire_length_um,211930
 vanderhoof_hpu_grade2,bench_cycles,10604
 vanderhoof_hpu_grade2,bench_cycles_per_histogram,520
 vanderhoof_hpu_grade2,bench_cycles_per_histogram_limit_1,520
