@@ -321,3 +321,72 @@ spare cells, was reviewed in the same way before it was laid out. Its findings a
      - The scan part of the project's floorplan check (every scan flop on a chain, chains
        within one flop) and scan shift through every chain, on the compact layout (runs 016 and
        017).
+
+
+Release 1.4
+-----------
+
+The plan of release 1.4, the zone range check made in metal alone on the compact derivative's
+final layout with its spare cells, was reviewed in the same way before the patch was made,
+against the released RTL, the spare-cell script and check and the run records. Its findings are
+numbered 30 to 33. A header out of range with every buffer full, and one as the first beat after
+a reset, were checked in that review and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 30
+     - Gating the whole allocation puts a NAND2 and an x1 inverter (the spares have no AND2) in
+       front of every load of ``allocate``: the bin counter's clear, ``fill_bank``, the header
+       writes and their clock-gate enables, and the ready logic. The input unit's worst path
+       has +44.9 ps, and no cell may be resized.
+     - high
+     - The range bit reaches only the bank-state update, the receiver's move to the discard
+       state, the framing error pulse and the free-bank term of the ready logic. The header
+       writes, ``fill_bank`` and the counter's clear keep the ungated allocation, which is
+       harmless because the bank stays free. The range test is registered from the pins.
+     - ``framing``: a header out of range followed at once by ``hist_tlast`` while one buffer is
+       free, with ``hist_tready`` checked in every cycle until the next header is taken.
+       Slack of the bank state, bin counter, ``hist_tready``, header clock-gate enables,
+       receiver, framing error, new flop and ``ID`` read data before and after the patch, in
+       the trial record (run 018).
+   * - 31
+     - The project's spare check fails on the ECO layout by construction. It rejects a spare
+       input that is not tied, a spare output with a load, a spare flop whose QN feeds more than
+       its chain, and a spare tie cell that drives a cell other than a spare, which is what a
+       fix does.
+     - medium
+     - The patch writes the list of spares that it takes, and the check exempts exactly those
+       and holds every other spare to the rules.
+     - ``make eco2-spares`` on the ECO layout with the taken list, and its failing case
+       ``make eco2-spares-case``: an untaken spare with an input cut fails the check, a taken
+       one with an input cut does not.
+   * - 32
+     - Every gate input of a group shares ``spare_gNN_tie_gates_net`` and the flop's D has
+       ``spare_gNN_tie_flop_net``, both dont_touch. If every net but the patch's is held as
+       special wiring, the tie net keeps its via and M2 on a freed pin, and the new signal is
+       shorted to tie-low.
+     - medium
+     - Every tie net that loses a pin is a patch net, routed again with the patch and counted
+       in the rerouted nets. dont_touch is cleared on the spares taken and on those nets first.
+     - Sign-off ``routing`` and ``lvs`` on the ECO layout, and the goal on ``nets_rerouted``
+       equal to the patch's list of 44 nets.
+   * - 33
+     - The rtl check leaves the filter's partial sums to random runs in every release (787
+       points in run 010), and the change does not touch the filter, so a criterion that
+       ``points.txt`` list nothing unproved fails every run.
+     - medium
+     - The equiv check against ``files.synth`` must leave ``points.txt`` empty, and the rtl
+       check's list must equal that of the compact derivative, with no point in ``u_input`` or
+       ``u_ring``.
+     - Sign-off ``equiv`` with ``files.synth``, and ``rtl`` of the eco2 configuration, with the
+       two lists compared by ``make eco2-points`` and in the run record (run 018): the equiv
+       list is empty and the rtl list has no point in ``u_input`` or ``u_ring``, but it differs
+       from the compact's in 19 points of ``u_peak`` and ``u_pileup``, so the lists are not
+       equal.

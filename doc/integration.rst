@@ -7,8 +7,8 @@ once. It is hardened flat in ASAP7 with its five SRAMs inside and is closed at a
 document. This document gives what the SoC team needs to place, connect and time the macro.
 
 Every figure comes from run 007, ``make signoff`` from a clean checkout, and from the views that
-``make views`` writes from its final layout, unless another run is named. Sections Release 1.1
-and Speed grade 2 give what those releases change.
+``make views`` writes from its final layout, unless another run is named. Sections Release 1.1,
+Speed grade 2, Compact derivative and Zone range check give what those releases change.
 
 Release 1.1
 -----------
@@ -226,6 +226,75 @@ that takes a spare flop rewires only its D and its load. Its clock pin is alread
 leaf of its clock, and it stays in full scan in its chain with SE on ``scan_en``, so neither a
 clock route nor a scan change is needed. The flop's output QN drives the next flop's scan
 input, and a functional load joins that net. The gates are dont_touch and the flops are not.
+
+Zone range check
+----------------
+
+Release 1.4 is the compact derivative with the zone range check, made in metal alone on its
+final layout with its spare cells. For the integrator it changes two things, both in the
+Vanderhoof-HPU interface document (sections Framing errors and Zone range check):
+
+* a header with ``hist_tlast`` low and a zone index of 61,440 or more is dropped and counted as
+  a framing error, with its beats discarded up to the next ``hist_tlast``;
+* ``ID[7:0]``, the revision, reads 0x02 (0x01 in releases 1.0 to 1.3).
+
+It drops into the slot of release 1.3. The outline, every pin shape, the pin order, the
+blockage and the supply straps are those of the compact derivative, and the sign-off's frozen
+check holds the ports, pins, pin order, outline, placement, base layers and clock tree against
+the derivative's final DEF. ``make eco2-views`` writes the views into ``build/eco2/views`` under
+the file names of section Views and reads them back as for 1.0. The abstract is written again
+from the ECO's final layout and compared with that of the compact derivative: its 820 pins,
+their shapes and the obstructions are the same (run 018), and only the order of the entries
+differs, since the supply pins come first. A top placed and routed for release 1.3 therefore takes 1.4 with
+no change of pins or routes. The netlists, SPEF, timing views and GDS are the ECO's own. The
+``clk`` tree is that of release 1.3, with a mean insertion delay of 193.6 ps at SS and 110.0 ps
+at FF on extraction, and the port registers lie within 8.9 ps of the mean at SS. The scan chains
+keep their flops, order and lengths.
+
+The patch is wired in metal alone, so a mask set for release 1.4 needs new masks only for the
+layers that its wiring uses. No cell is added, removed, moved or resized, and fill is untouched.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Release 1.4 against release 1.3
+   * - Base layers (every cell and its place, fill included)
+     - Held, checked by the sign-off's ``frozen`` item
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5
+     - Changed by the patch's wiring (44 nets), M1 only by the enclosures of new V1 vias
+   * - V5, M6, V6, M7, V7, M8, V8, M9, V9
+     - Held, checked by the sign-off's ``frozen`` item
+
+Spares after the fix
+~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-views`` writes the spare list, ``vanderhoof_hpu_spares.txt``, again from the ECO's
+final layout, with the line format of section Spare cells. Each of the 18 spares that the
+patch took has ``taken:`` at the end of its line, then its function, its input nets and its
+output net. The other 308 cells, tie cells included, remain for a later fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Left
+   * - ``spare_g00`` to ``spare_g05``, ``spare_g08`` to ``spare_g15``, ``spare_g17`` to
+       ``spare_g19``, ``spare_g21``, ``spare_g22``
+     - Whole, 14 cells each
+   * - ``spare_g06``, ``spare_g07`` (by the ring node)
+     - All but the XOR2, 13 cells each
+   * - ``spare_g16`` (histogram channel, y 51.8 um)
+     - Both buffers, the AOI22, the XOR2, the flop and both tie cells
+   * - ``spare_g20`` (histogram channel, y 71.8 um)
+     - Both buffers, the XOR2 and both tie cells
+   * - ``spare_ring_flop_0`` to ``_2``, ``spare_ring_tie``
+     - All four
+
+Without the tie cells, 236 gates and 25 flops are left: 46 BUF, 42 INV, 42 NAND2, 42 NOR2, 22
+AOI22, 21 OAI22 and 21 XOR2, 22 flops in ``clk`` and 3 in ``ring_clk``. The flop that the patch
+took, ``spare_g20_flop``, now holds the range bit and stays on chain 3 with its clock leaf and
+scan enable. Its QN drives the next scan input and the patch's gates.
 
 Macro
 -----

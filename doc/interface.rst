@@ -6,8 +6,9 @@ pile-up, correlates it with a pulse template and sends the strongest echoes of t
 four or the zone's echo limit, on an AXI4-Stream output. Configuration and templates arrive over
 the SoC's daisy-chained register ring. An ambient-image bus crosses the block unchanged. This
 document gives everything that is seen at the ports and in the registers of release 1.1, which
-adds the echo limit, of release 1.2, speed grade 2, which is release 1.1 at a faster clock, and
-of release 1.3, the compact derivative, which is release 1.1 in a smaller outline.
+adds the echo limit, of release 1.2, speed grade 2, which is release 1.1 at a faster clock,
+of release 1.3, the compact derivative, which is release 1.1 in a smaller outline, and of
+release 1.4, which adds a zone range check to the compact derivative.
 Section Release 1.0 lists what the earlier release lacks. The formats and
 the arithmetic are defined in the plan (Vanderhoof-HPU plan, sections Formats and Processing).
 
@@ -239,6 +240,19 @@ released, nothing of it reaches the output and the framing error counter increme
 * ``hist_tlast`` low on beat 257: beats are then discarded up to and including the next beat
   with ``hist_tlast`` high, and the beat after that is a header.
 
+From release 1.4 a header that names no zone is a framing error as well. The sensor has 240 x
+256 = 61,440 zones, so a zone index of 61,440 or more (bits 15:12 all ones) names none. A
+header with ``hist_tlast`` low and such a zone index starts no histogram. It takes no buffer,
+nothing of it reaches the output, and the framing error counter increments by one, saturating
+as before. The beats after it are discarded up to and including the next beat with
+``hist_tlast`` high, and the beat after that is a header, as for a missing ``hist_tlast``. A
+header with ``hist_tlast`` high is one framing error under the first rule above, whatever its
+zone. Zone 61,439 (0xEFFF) is processed like any other.
+
+The rule for ``hist_tready`` does not change. Before a header it is low when no buffer is free,
+even if that header names no zone, because the zone is known only once the header is taken. A
+discarded histogram is taken at one beat per cycle, as a good one is.
+
 Echo output
 -----------
 
@@ -334,7 +348,8 @@ write returns the write data unchanged. Reserved register bits read as zero.
      - ``ID``
      - R
      -
-     - [31:24] 0x48, [23:16] ``TAPS``, [15:8] ``NODE_ID``, [7:0] 0x01
+     - [31:24] 0x48, [23:16] ``TAPS``, [15:8] ``NODE_ID``, [7:0] revision, 0x02 from release
+       1.4 and 0x01 before
    * - 0x01
      - ``GAIN``
      - RW
@@ -526,6 +541,9 @@ Requests that meet
      - They leave with their own limit and tag, never with the new one
    * - Histogram header with no free buffer
      - ``hist_tready`` low until a buffer is free, nothing dropped
+   * - Header naming no zone (release 1.4) with no free buffer
+     - ``hist_tready`` low until a buffer is free, as for any header. The header is then taken,
+       dropped and counted, and the buffer stays free for the next header.
    * - Echo backpressure
      - Echoes wait in the FIFO. Histograms wait in the buffers, then ``hist_tready`` falls.
    * - Two ring beats in consecutive cycles to this node
@@ -557,6 +575,21 @@ ports: every spare gate has its inputs tied and its output open, and the 26 spar
 tied-low D and drive only the next scan input of their chain. They add no register, no address
 and no latency. Each scan chain is three flops longer than in release 1.1 (790 or 791 on ``clk``,
 446 on ``ring_clk``), as the derivative's scan-chain view gives.
+
+Zone range check
+----------------
+
+Release 1.4 is the compact derivative with the zone range check of section Framing errors,
+made in metal alone on the derivative's final layout. Its ports, pins, outline, clocks, port
+delays, reset behaviour and latencies in cycles are those of release 1.3. Two things change:
+a header whose zone index is 61,440 or more is dropped and counted as a framing error, and
+``ID[7:0]`` reads 0x02. While every zone index is below 61,440, the echo stream, the ring
+answers other than ``ID``, the image bus and the throughput of 520 cycles a histogram are those
+of release 1.3 beat for beat. Firmware tells the two apart by the revision byte.
+
+The check is built from 18 of the derivative's spare cells. The spare flop that holds the range
+bit stays in its scan chain, so the chains keep the lengths of release 1.3 (790 or 791 on
+``clk``, 446 on ``ring_clk``). The other spares stay tied and open.
 
 Release 1.0
 -----------

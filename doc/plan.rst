@@ -820,6 +820,22 @@ read at most 1.48% in the bus band, under the 1.8% aimed at, by band:
 The worst point lies at the image-bus input buffers by the west pins, 5 um from the nearest M9
 strap, as in speed grade 2.
 
+The floorplan stage warns 14 times that pdngen inserted no via between M5 and M6 on VSS
+(PDN-0110), each time at y = 34.646 to 34.688 um. The places are the VSS core straps under the
+four banks, at x = 2.40, 7.80, 13.20, 18.60, 29.40, 34.80, 40.20, 61.80, 67.20, 72.60, 78.00, 88.80,
+94.20 and 99.60 um. pdngen cuts the core straps for the SRAMs' own grid, so each of these ends at
+y = 34.688 um, 1.072 um below the banks' lower edge, and reaches only 42 nm into the first VSS M6
+strap above the bus band (y = 34.646 to 34.934 um). The grid's M5 to M6 via has cuts of 24 x 288
+nm, as tall as the M6 strap, so it needs M5 under the whole strap and cannot be placed there. The
+VDD straps beside them end at y = 33.503 um, short of their own M6 strap at 35.030 um, so they
+have no via there either but draw no warning. The special wiring of the final DEF of run 017
+shows each of the 14 VSS straps connected in two other ways: by three vias to the VSS M6 straps
+of the south band (y = 2.39, 7.79 and 13.19 um), each of which has 15 vias up to M7, and by a V2
+to V4 stack at each of the 60 VSS rails that it crosses. The 14 VDD straps have the same three
+vias and 59 stacks each. The VSS M6 strap above the band is fed by 16 vias of its own, from the
+straps in the channels between the banks and east of the SRAM row. The warnings therefore mark
+no open strap, and the IR figures above were read on this grid.
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -1024,3 +1040,408 @@ Standard-cell leakage at TT is 50.40 uW before recovery and 34.64 uW after (rele
 and 47.33 uW), of which the clock network takes 4.25 uW. Leakage recovery returned 3,715 LVT and
 2,052 SLVT cells to RVT. The Vt shares are 5.5% SLVT, 12.7% LVT and 81.7% RVT without the spares,
 the figure against the limit, and 5.5%, 12.6% and 81.9% with them.
+
+Release 1.4: zone range check
+-----------------------------
+
+The sensor has 240 x 256 = 61,440 zones, so a header whose 16-bit zone index is 61,440 or more
+names no zone. The point-cloud formatter indexes its zone table with the index, and a header
+corrupted by a bit error on the sensor-tier link can carry such a value, for which the block
+would send echoes of a zone that does not exist. Release 1.4 drops such a histogram as a framing
+error, and the revision byte of ``ID`` reads 0x02, so that firmware can tell that the check is
+there. The behaviour at the ports is in the Vanderhoof-HPU interface document (sections Framing
+errors and Zone range check). The compact derivative is released, so the change is made on its
+final layout in metal alone, with its spare cells. No cell is added, removed, moved or resized.
+Releases 1.0 to 1.3 stay as they are, and ``make signoff`` still rebuilds all four exactly. The
+ECO's files are under ``eco2/`` and its stages under ``build/eco2``, and it is signed off in its
+own configuration, ``vanderhoof_hpu_eco2``, with the limits of the compact derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Release 1.4
+   * - Outline, pins, pin order, abstract
+     - 160.380 x 80.190 um, 818 signal pins
+     - The same, and the same LEF
+   * - Cells and their places
+     - 32,218 standard cells, 326 of them spares, with fill and taps
+     - The same cells in the same places, fill included
+   * - Clock tree
+     - Built and routed in the compact flow
+     - The same. The spare flop taken keeps its ungated leaf.
+   * - Base layers, M6 to M9, V5 to V9
+     - As routed
+     - Unchanged
+   * - RTL
+     - ``rtl/`` with ``eco/rtl.patch``
+     - The same with ``eco2/rtl.patch``, which adds the range check to the input unit and the
+       revision to the ring node
+   * - Netlist
+     - Synthesized at 941 ps, placed and routed
+     - 18 spares take logic and one released inverter is reused, 12 pins of released cells move
+   * - Wiring
+     - As routed
+     - The patch's 44 nets routed again on M2 to M5, with new V1 vias onto the cell pins
+   * - ``ID[7:0]``
+     - 0x01
+     - 0x02
+
+RTL
+~~~
+
+The RTL, bench, model and vector generator change through ``eco2/rtl.patch`` and
+``eco2/bench.patch``, which make applies after the patches of release 1.1 to a copy under
+``build/eco2``. The locked ``rtl/``, ``tb/`` and ``eco/`` patches do not change. The patched RTL is
+synthesized with the script and settings of release 1.1, and that netlist is the sign-off's
+``files.synth``.
+
+.. list-table:: Register added
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Clock
+     - Loaded with
+   * - ``u_input.beat_out_of_range``
+     - 1
+     - ``clk``
+     - ``&hist_tdata[15:12]`` in every cycle, beside the beat register, without reset
+
+.. list-table:: Logic changed
+   :header-rows: 1
+
+   * - Unit and logic
+     - Release 1.3
+     - Release 1.4
+   * - Input, bank-state update (``taken`` of each bank)
+     - ``allocate & (free_bank == b)``
+     - ``claim & (free_bank == b)``, with ``claim = allocate & !beat_out_of_range``
+   * - Input, receiver after a header
+     - ``RX_BINS``
+     - ``RX_DISCARD`` when the header is out of range, else ``RX_BINS``
+   * - Input, framing error pulse
+     - ``drop_early | drop_late``
+     - ``drop_early | drop_late | range_drop``, with ``range_drop = allocate &
+       beat_out_of_range``
+   * - Input, free-bank term of the ``hist_tready`` stop logic
+     - From the next bank state
+     - The same, which now follows ``claim``
+   * - Input, header writes, ``fill_bank``, the bin counter's clear
+     - ``allocate``
+     - ``allocate``, unchanged
+   * - Ring node, ``ID`` read value
+     - ``{0x48, TAPS, NODE_ID, 0x01}``
+     - ``{0x48, TAPS, NODE_ID, REVISION}``, ``REVISION`` = 0x02
+
+The change is written for the spares, whose types are INV, BUF, NAND2, NOR2, AOI22, OAI22, XOR2,
+the SDFH flop and the tie-low cells, all x1 or x2 and RVT. The range test is registered from
+``hist_tdata[15:12]`` at the pins, beside the beat register, so that it equals the all-ones test of
+``beat_data[15:12]`` in every cycle after the first. Its gates then sit on the port side of a
+register, where the ``hist_tdata`` paths had +222.0 ps of slack in run 016, and the header
+decode after the beat register gains no gate. The input unit's worst path, into
+``u_input.hist_tready``, had +44.9 ps, so nothing of the range test may lie in series with it.
+
+The range bit reaches only the logic that needs it (design review, finding 30): the bank-state
+update, so that a header out of range takes no bank, the receiver's move to the discard state,
+the framing error pulse, and the free-bank term of the ``hist_tready`` stop logic. The last is
+needed because a header out of range followed at once by a beat with ``hist_tlast`` high, while
+its bank is the only free one, would otherwise drop ``hist_tready`` for a cycle against the
+ready rule. In the RTL it follows ``claim`` with no line of its own, because the term is formed
+from the next bank state. The header writes, ``fill_bank`` and the bin counter's clear keep the
+ungated ``allocate``. This is harmless, since the bank stays free and the next good header writes
+it again, and it keeps a NAND2 and an x1 inverter (the spares have no AND2) off the counter's
+clear, ``fill_bank``, the header registers and their clock-gate enables.
+In the ring node the revision is a constant of the read mux, so only bits 1:0 of the ``ID``
+answer change.
+
+Random simulation of the compact's final netlist against the new synthesis finds ten registers
+whose next state differs: ``u_input.bank_state`` bits 0, 2, 4, 6 and 7, ``u_input.rx_state``
+bits 0 and 1, ``u_input.framing_error`` and ``u_ring.ring_out_data`` bits 0 and 1, besides the
+new register. The next state of ``u_input.hist_tready`` is the same in both, but its cone shares
+the bank-state and receiver nets, so the patch must change those nets consistently.
+
+The sign-off's equivalence checks are the proof of the patch (design review, finding 33). The
+check of the ECO's final netlist against ``files.synth`` must leave ``points.txt`` empty. The
+check against the RTL leaves some 790 points to random runs in every release, 768 of them the
+filter's partial sums and the rest in the pile-up corrector, the peak search and the finalizer.
+The change touches none of these units, so its list must equal that of the compact derivative,
+with no point in ``u_input`` or ``u_ring``. In run 018 the check against ``files.synth`` left
+``points.txt`` empty. The rtl check left 789 points, none in ``u_input`` or ``u_ring``. The 768
+partial sums of the filter are those of the compact's list, but 6 points of ``u_peak`` are only
+on the ECO and 13 of ``u_peak`` and ``u_pileup`` only on the compact (796 in run 016), so the two
+lists are not equal. ``make eco2-points`` prints the comparison after the sign-off, and fails on a
+point in a unit that the ECO changes or in a unit where the compact's check left none.
+
+Patch
+~~~~~
+
+The patch is written by hand in ``eco2/patch.txt``: each new net with the function of the spare
+that drives it and its inputs, and each pin of a released cell that moves onto a new net.
+``eco2/derive.py`` checks it and places it. It simulates the compact's final netlist with the
+patch against the new synthesis on random patterns, and every register must give the same next
+state (Verification, section Patch simulation). It refuses a patch that touches a net with
+wiring on M6 or above. It then
+maps each function onto the nearest free spare of a type that can give it, in file order, and
+writes the list of spares taken. The functions on paths into ``hist_tready`` come first in the
+file, so that they take group 20 beside the input unit, because a detour of 20 um through an x1
+spare cost about 190 ps at SS on bank 1's path in a trial. The new nets carry the prefix ``eco2_``
+in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Place (um)
+     - Function
+     - Inputs and output
+     - Pins moved onto the output
+   * - ``spare_g20_flop``, SDFHx1
+     - 56.322, 71.820
+     - Register ``u_input.beat_out_of_range``
+     - D from ``range_test``. QN is ``range_good`` (not out of range) on the flop's chain net
+       ``spare_g20_flop_scan``, which still feeds the next scan input
+     -
+   * - ``spare_g20_nor2_0``, NOR2x1
+     - 53.784, 71.820
+     - NOR2
+     - ``_26502_``, ``taken2_bad`` to ``state2``
+     - ``_47718_/B``, bank 2's state branch, in place of inverter ``_47716_``
+   * - ``spare_g20_nor2_1``, NOR2x1
+     - 54.108, 71.820
+     - NOR2
+     - ``net935`` (bank 2 not taken), ``range_good`` to ``taken2_bad``
+     -
+   * - ``spare_g20_aoi22``, AOI22x1
+     - 54.432, 71.820
+     - AOI22, one pair of inputs joined
+     - ``_08373_`` (``allocate``), ``range_bad``, ``_26484_`` twice to ``late_n``
+     - ``_47824_/A2``, receiver next state bit 1
+   * - ``spare_g20_nand2_0``, NAND2x1
+     - 53.136, 71.820
+     - NAND2
+     - ``_08373_``, ``range_good`` to ``claim_n``
+     - ``_47821_/B2``, receiver next state bit 0
+   * - ``spare_g20_nand2_1``, NAND2x1
+     - 53.460, 71.820
+     - NAND2
+     - ``net981`` (bank 3 taken), ``range_good`` to ``taken3_n``
+     - ``_47727_/B2``, bank 3 state bit 0
+   * - ``spare_g20_oai22``, OAI22x1
+     - 54.972, 71.820
+     - NAND2, inputs joined in pairs
+     - ``_26503_`` (bank 1 taken), ``range_good`` to ``taken1_n``
+     - ``_47707_/C1``, bank 1 state
+   * - ``spare_g20_inv_0``, INVx1
+     - 52.272, 71.820
+     - INV
+     - ``claim_n`` to ``claim``
+     - ``_47696_/A2``, bank 0 state
+   * - ``spare_g20_inv_1``, INVx1
+     - 52.434, 71.820
+     - INV
+     - ``taken3_n`` to ``taken3``
+     - ``_47732_/A2``, bank 3 state bit 1
+   * - ``spare_g16_inv_1``, INVx1
+     - 52.434, 51.840
+     - INV
+     - ``range_good`` to ``range_bad``
+     -
+   * - ``spare_g16_inv_0``, INVx1
+     - 52.272, 51.840
+     - INV
+     - ``late_n`` to ``late``
+     - ``_47860_/A1``, framing error
+   * - ``spare_g16_nand2_1``, NAND2x1
+     - 53.460, 51.840
+     - INV, inputs joined
+     - ``net1281`` (core not in reset) to ``reset``
+     -
+   * - ``spare_g16_nor2_0``, NOR2x1
+     - 53.784, 51.840
+     - NOR2
+     - ``reset``, ``claim`` to ``framing_hold``
+     - ``_47860_/B``, framing error
+   * - ``spare_g16_nand2_0``, NAND2x1
+     - 53.136, 51.840
+     - NAND2
+     - ``net2874``, ``net2871`` (D of ``beat_data[15]`` and ``[14]``) to ``range_high``
+     -
+   * - ``spare_g16_oai22``, OAI22x1
+     - 54.972, 51.840
+     - NAND2, inputs joined in pairs
+     - ``net2862``, ``net1533`` (D of ``beat_data[13]`` and ``[12]``) to ``range_low``
+     -
+   * - ``spare_g16_nor2_1``, NOR2x1
+     - 54.108, 51.840
+     - NOR2
+     - ``range_high``, ``range_low`` to ``range_test``
+     - ``spare_g20_flop/D``
+   * - ``spare_g06_xor2``, XOR2x1
+     - 135.540, 11.880
+     - XOR2
+     - ``net4026`` (D of ``u_ring.ring_out_data[0]``), ``_27129_`` (``ID`` read select) to
+       ``revision0``
+     - D of ``u_ring.ring_out_data[0]``
+   * - ``spare_g07_xor2``, XOR2x1
+     - 155.520, 11.880
+     - XOR2
+     - ``_27048_`` (D of ``u_ring.ring_out_data[1]``), ``_27129_`` to ``revision1``
+     - D of ``u_ring.ring_out_data[1]``
+   * - ``_47716_``, INVx1, released
+     - 49.842, 71.010
+     - INV
+     - ``_08380_`` (bank 1 not taken) to ``_26503_`` (bank 1 taken)
+     - Its input moves from ``_26502_``, and its output now feeds ``spare_g20_oai22``
+
+Group 20 lies in the histogram channel beside the input unit, at x = 52 to 56 um and y = 71.8 um,
+and takes the nine functions on paths into ``hist_tready``: every gate of the group but its XOR2
+and its two buffers, and its flop. Group 16, 20 um to the south, takes the range decode, the
+``range_bad`` inverter and the framing error terms. Groups 6 and 7, by the ring node at y = 11.9
+um, take the two XOR2s. Once bank 2's branch reads ``state2``, the released inverter ``_47716_``
+beside bank 1's state logic has no load, so it gives bank 1's ``taken`` for ``taken1_n`` and no
+spare inverter is needed there. The patch has 17 new nets, touches 19 released nets and moves 12
+pins.
+
+Metal only
+~~~~~~~~~~
+
+The ECO runs in stages on the compact's final database, each saving its result under
+``build/eco2/flow``:
+
+#. ``eco2/patch.tcl`` edits the netlist by name. It clears dont_touch on the spares taken and on
+   the nets that they leave, connects their pins and the moved pins, and writes the nets whose
+   pins changed: the 17 new nets, the 19 released nets that gained or lost a pin, the five tie
+   nets that lost a pin (``spare_g06_tie_gates_net``, ``spare_g07_tie_gates_net``,
+   ``spare_g16_tie_gates_net``, ``spare_g20_tie_gates_net`` and ``spare_g20_tie_flop_net``) and
+   the flop's chain net ``spare_g20_flop_scan``, 42 in all.
+#. ``eco2/route.tcl`` routes those nets in a scratch session read from the patched DEF. Every
+   other net is turned into special wiring with its own shapes, so that the router takes it as
+   fixed metal and moves none of it. The patch nets' old wiring is removed, and they are routed
+   on M2 to M5. A patch net with wiring on M6 or above stops the stage.
+#. ``eco2/splice.py`` puts the routed entries of the patch nets into the patched DEF in place of
+   their old ones, and checks that each keeps its pins.
+#. ``eco2/check_route.tcl`` runs the router's rule check on the spliced layout, with every net
+   ordinary wiring again. ``eco2/route_nets.py`` reads its violations. A neighbour in a violation
+   with a patch net is routed again with the patch in the next round, unless it is a clock net or
+   has wiring on M6 or above, in which case the place is blocked for the next round. The loop
+   stops after four rounds.
+#. ``eco2/finish.tcl`` reads the spliced DEF back as the final database, writes its netlist and
+   extraction and times it in both modes. The GDS is merged from that DEF.
+
+Tie nets must be routed again (design review, finding 32). Every gate input of a group shares
+``spare_gNN_tie_gates_net`` and the flop's D has ``spare_gNN_tie_flop_net``. If a tie net that
+loses a pin kept its wiring, its via and M2 on the freed pin would short the new signal to the
+tie cell, so its wiring is removed and it is routed as a patch net. The scratch session reports
+violations among the held special wiring (32,511 in the trial, of minimum area, corner spacing
+and line-end spacing, none on a patch net), which come from turning the nets into special
+wiring. The rule check on the spliced layout, with every net ordinary, is the one that counts.
+In the trial it found 4 violations after the first round, 2 after the second and none
+after the third. Two neighbours, ``_07994_`` and ``_26513_``, joined the patch, so 44 nets were
+routed, with 51 um of wire on M2, 103 um on M3, 174 um on M4 and 248 um on M5.
+
+The sign-off's ``[frozen]`` table starts from the compact's final DEF and keeps the ports, pins,
+pin order, outline, placement, base layers and clock tree with no exception. Its layer list holds
+M6 to M9 and V5 to V9. Goals hold the cells added, removed, moved and resized at 0 and the nets
+rerouted at the patch's 44. The patch draws no M1 wire, but the frozen check counts the M1
+enclosure of every new V1 via as an M1 change (40 in the trial, with M1 in the layer list), so
+M1 is listed as changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - Release 1.4
+   * - Base layers (every cell in its place, fill included), M6 to M9, V5 to V9
+     - Held, and checked by the sign-off's ``frozen`` item
+   * - M1 to M5, V1 to V4
+     - Changed by the patch's wiring, M1 only by the enclosures of the new V1 vias
+
+Timing
+~~~~~~
+
+No cell can be sized or added, so the levers are the choice of spare group, the tap point and
+the route's layers and length. After the route the whole design is timed in both modes at every
+corner, because splicing can still move a coupling neighbour. Worst slack of the changed paths,
+setup at SS and hold at FF, on the flow's extraction of each final layout (``make eco2-paths``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path group
+     - Endpoints
+     - Release 1.3
+     - Release 1.4
+   * - Bank state
+     - 8
+     - +235.2 ps, +61.1 ps
+     - +208.5 ps, +61.2 ps
+   * - Bin counter
+     - 8
+     - +217.7 ps, +73.2 ps
+     - +216.7 ps, +73.3 ps
+   * - ``u_input.hist_tready``
+     - 1
+     - +44.9 ps, +40.8 ps
+     - +11.0 ps, +41.3 ps
+   * - Header clock-gate enables
+     - 28
+     - +370.5 ps, +93.0 ps
+     - +295.9 ps, +93.1 ps
+   * - Receiver state
+     - 2
+     - +312.3 ps, +62.2 ps
+     - +264.9 ps, +62.7 ps
+   * - Framing error
+     - 1
+     - +207.7 ps, +64.0 ps
+     - +256.3 ps, +64.1 ps
+   * - D of the new flop, from the ``hist_tdata[15:12]`` pins
+     - 1
+     -
+     - +178.7 ps, +63.5 ps
+   * - ``ID`` read data, ``u_ring.ring_out_data[1:0]`` (``ring_clk``)
+     - 2
+     - +4,008.4 ps, +24.0 ps
+     - +3,924.5 ps, +53.3 ps
+
+On the whole design the sign-off reads a setup slack in ``func`` of +22.6 ps at SS, at
+``u_input.hist_tready``, +236.5 ps at TT and +298.1 ps at FF, and hold slack of +25.4, +14.5 and
++9.3 ps, against +24.5 ps of setup at SS (in the filter output lanes) and +25.3, +14.4 and +9.3
+ps of hold in release 1.3 (run 018). The ``shift`` mode keeps +544.5 ps of setup at SS. The flow's
+own extraction reads ``hist_tready`` at +11.0 ps, 11.6 ps under the sign-off's figure, where in
+release 1.3 it read the worst path 4.5 ps under the sign-off's. The cause of the wider gap was not
+looked into. The new flop's data comes from the
+``hist_tdata[15:12]`` pins and is tapped at the D inputs of the beat register's bits 15:12, after
+the cells that give those bits their input hold delay, so that the same cells hold the new flop
+(+63.5 ps at FF).
+
+The patch was reached in four attempts:
+
+#. The allocation and the ``taken`` terms gated where they are shared (``_26493_``, ``_08381_``,
+   ``net1479``). Those nets have wiring on M6 and M7, which the frozen layers refuse, so taps are
+   now limited to nets without wiring on M6 and above, and ``derive.py`` checks it.
+#. Bank 2 cut after its merge point, with two spares in series from group 16. ``hist_tready``
+   ended at -69.7 ps, so the cut moved to the branch, in place of its inverter.
+#. An AOI22 with a doubled input on that branch gave -24.5 ps, and a NOR2 in its place +2.8 ps on
+   the flow's extraction and +15.2 ps in the sign-off.
+#. The functions ordered so that every one on a path into ``hist_tready`` takes group 20, with
+   the released inverter ``_47716_`` reused for bank 1, gave +11.0 ps on the flow's extraction
+   and +22.6 ps in the sign-off.
+
+Spare cells after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch writes the list of spares that it takes, ``build/eco2/patch/taken.txt``, with the
+function of each. On the ECO layout the project's spare check exempts exactly those from the
+tie, load and chain rules and still holds every other spare to them, and the spare list is
+written again from the ECO layout, each taken spare marked with its function.
+
+Of the 326 spare cells, 18 are taken and 308 are left: 19 groups whole, groups 6 and 7 without
+their XOR2, group 16 with its two buffers, AOI22, XOR2 and flop, group 20 with its two buffers
+and XOR2, and the three ``ring_clk`` flops. Without the tie cells these are 46 BUF, 42 INV, 42
+NAND2, 42 NOR2, 22 AOI22, 21 OAI22 and 21 XOR2, and 25 flops, 22 in ``clk`` and 3 in
+``ring_clk``. Groups 16 and 20 are the only groups in the histogram channel, so a later fix in
+the input unit that needs more than they have left reaches group 10 in the bus band, 40 um south
+of group 20.

@@ -509,3 +509,139 @@ of commit ``b4b800c``):
 The line left uncovered is the ``default`` arm of the sequencer's template write state, which no
 input reaches, and the two branches are that arm and the wait in ``WRITE_WAIT`` while the
 template request is still high, which no run reaches.
+
+Release 1.4
+-----------
+
+The bench, model and vector generator of release 1.4 are those of release 1.1 with the further
+patch ``eco2/bench.patch``, which make applies under ``build/eco2`` after the patches of release
+1.1. The model drops a header with ``hist_tlast`` low and zone bits 15:12 all ones as a framing
+error and discards its beats up to the next ``hist_tlast``, and its ``ID`` answer carries the
+revision 0x02. The bench tracks the same framing rule on the beats that it sends. The runs of
+release 1.1 stay, with the zone indices of their good histograms kept below 61,440, and the runs
+below gain cases of the range check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+   * - ``framing``
+     - A header out of range followed at once by ``hist_tlast`` while one buffer is free, with
+       ``hist_tready`` checked in every cycle until the next header, which then takes that
+       buffer. Headers out of range starting histograms of 1, 2, 40, 100, 257 and 300 beats, at
+       zones 0xF000, 0xFFFF and random ones, back to back and between early and missing
+       ``hist_tlast``. Eleven of them mixed into sustained traffic once the buffers are full,
+       with the throughput over the well-framed histograms (``FIGURE cycles_per_histogram``,
+       520). Each count read over the ring.
+   * - ``extremes``
+     - Zones 0xEFFF (61,439), 0xDFFF, 0xBFFF and 0x7FFF processed, each with one of bits 15:12
+       low, and well-framed histograms of zones 0xF000 and 0xFFFF dropped
+   * - ``core_reset``, ``ring_reset``
+     - A header out of range as the first beat after a core reset, counted from zero, and after
+       a ring reset alone, which leaves the core's count as it was
+   * - ``ring``
+     - ``ID`` read with the revision 0x02
+   * - ``framing_count`` (second testbench)
+     - Range drops mixed with one-beat histograms, 65,539 in all, so that the count saturates
+       at 65,535 on range drops
+
+Patch simulation
+~~~~~~~~~~~~~~~~
+
+``eco2/derive.py``, run by ``make eco2-patch``, simulates the final netlist of the compact
+derivative with the patch applied against the new synthesis, on 4 x 8,192 random patterns. Each
+pattern sets every input and register state at random, and the next state of every register,
+clock gating included, must be the same in both netlists. A quarter of the patterns carry ring
+beats addressed to the node at low register addresses and a quarter headers with zone bits
+15:12 all ones, which uniform patterns would seldom reach. The trial gave 0 of 6,747 registers
+differing for each seed. The states are random, reachable or not, so the patch has to match the
+new synthesis as logic and not only on the states that the design reaches. This is a sample,
+not a proof. It sees neither the scan mode (``scan_en`` is held at 0) nor the routed netlist.
+The proof is the sign-off's ``equiv`` of the ECO's final netlist against ``files.synth``, which
+must leave ``points.txt`` empty, and its ``rtl`` check against the patched RTL.
+
+Mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's own draw seldom lands on the few new lines, so ``make eco2-mutants`` makes 21
+mutants of them by ``sed`` on a copy of the patched RTL (``eco2/mutants.mk``) and runs each on
+the one bench test that must catch it, in the simulator at RTL. A mutant is killed when its run
+ends in ``BENCH FAIL`` or hangs until the 300 s timeout. The unchanged RTL must pass every test
+used, and a mutant whose edit changes nothing gets no verdict. All 21 are killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Mutants
+     - Killed by
+   * - Range test
+     - Bits 15:13, 14:12 or 15:11 in place of 15:12, OR in place of AND, the test inverted, the
+       test taken from ``beat_data`` a cycle late
+     - ``extremes``, ``workload``
+   * - Drop and claim
+     - ``range_drop`` inverted or on any beat, ``claim`` equal to ``allocate``, inverted or
+       formed from ``is_header``, ``taken`` from ``allocate``
+     - ``framing``, ``workload``
+   * - Receiver after a header out of range
+     - ``RX_HEADER`` or ``RX_BINS`` in place of ``RX_DISCARD``
+     - ``framing``, ``extremes``
+   * - Framing error pulse
+     - The range term left out, or ANDed in place of ORed, and the count without the range term
+     - ``framing``, ``framing_count``
+   * - Revision
+     - 0x01, 0x03, 0x00 and 0x82 in place of 0x02
+     - ``ring``
+
+The target fails unless every mutant is killed. It was seen to fail with two mutants added: one
+that changes no output (``range_drop`` also on a header with ``hist_tlast``, where
+``drop_early`` already gives the pulse) survived ``framing``, and one whose edit matched no text
+got no verdict, so the target ended in ``eco2 mutants: 21 of 23 killed``. A test whose case file
+is missing makes the unchanged RTL fail as well, which also fails the target. The mutants cover
+only the new lines. The released logic is left to the sign-off's draw, and a mutant that breaks
+the netlist but not the RTL is for the equivalence checks.
+
+Spare check on the ECO layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-spares`` runs the spare check of the compact derivative on the ECO's final layout
+with the list of spares that the patch took (``build/eco2/patch/taken.txt``). Exactly those 18
+are exempt from the tie, load and chain rules, and a name on the list that is not a spare of the
+plan fails the check. Every other spare must still be tied, unloaded and on its chain. The check
+writes the spare list again with the function of each taken spare. Its failing case, ``make
+eco2-spares-case``, cuts input A of ``spare_g05_nand2_0``, which the patch did not take, and of
+``spare_g20_nor2_0``, which it did, in a copy of the final DEF. The check must report the first
+(``spare_g05_nand2_0/A is not tied by a spare tie cell``) and not the second. The check says
+nothing of whether a taken spare is wired as the patch means it, which is for the equivalence
+checks and LVS.
+
+Route rule check
+~~~~~~~~~~~~~~~~
+
+``make eco2-route`` routes the patch's nets with every other net held, splices them into the
+patched DEF and runs the router's rule check on the spliced layout, with every net ordinary
+wiring again. A neighbour in a violation with a patch net is routed again with the patch in the
+next round, unless it is a clock net or has wiring on M6 or above, and then the place is blocked
+instead. The stage fails on a violation between nets that the patch does not touch, on one
+between patch nets alone, on a report it cannot read, and when violations remain after four
+rounds. In the trial the rounds found 4, 2 and 0 violations, and two neighbours joined the patch.
+The check holds the router's own rules from the technology LEF. It does not replace the
+sign-off's ``routing``, ``drc`` and ``lvs`` items, which judge the final layout.
+
+Points of the equivalence checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco2-points`` runs after the sign-off of the ECO. It fails unless the equiv check left
+``points.txt`` empty, and it compares the rtl check's list of points left to random runs with the
+compact derivative's: it fails on a point in ``u_input`` or ``u_ring``, which the ECO changes, or
+in a unit where the compact's list has none, and prints the points that only one list has. Its
+failing case, ``make eco2-points-case``, puts ``u_input.bank_state[0]`` into a copy of the list,
+which must fail. The comparison does not require the two lists to be equal. In run 018 they
+differ in 19 points of ``u_peak`` and ``u_pileup`` (Vanderhoof-HPU plan, section Release 1.4:
+zone range check, RTL).
+
+The other own checks of the compact derivative run on the ECO layout unchanged (``make
+eco2-checks``): the floorplan and scan check, scan shift through all nine chains, the
+four-state reset run on the new synthesis and the final netlist, utilization, skew, leakage
+and the Vt shares with and without the spares.

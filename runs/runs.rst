@@ -172,14 +172,27 @@ the standard-cell area without fill and taps.
      - 0
      - 5,283 um2
 
+   * - 018
+     - eco2 stages of ``b22d4a6`` on the final database of run 016
+     - release 1.4 trial, metal-only ECO: four patches, full sign-off with ``--record``, PASS, own
+       checks and views
+     - +22.6 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 5,283 um2
+
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
 which added none to the one gcell edge that 1.0 left one track over its adjusted capacity. Rows
 012 to 014 give the figures of the grade2 configuration, speed grade 2 at 888 ps, whose global route
 also ends one track over on one gcell edge. The flow's figures of run 012 are on its own
-extraction, since that layout was not signed off. Rows 015 on give the figures of the compact
+extraction, since that layout was not signed off. Rows 015 to 017 give the figures of the compact
 configuration, the derivative of release 1.1 in a die of 160.380 x 80.190 um, whose global
-route ends with no overflow.
+route ends with no overflow, and rows 018 on those of the eco2 configuration, the metal-only ECO
+of release 1.4 on that layout, whose overflow is that of the compact's route, since only the
+patch's nets were routed again.
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
 ``scan_en``, which run 004 mended. Run 002 missed removal in the shift mode by 32.6 ps, which run
