@@ -1171,7 +1171,9 @@ with no point in ``u_input`` or ``u_ring``. In run 018 the check against ``files
 ``points.txt`` empty. The rtl check left 789 points, none in ``u_input`` or ``u_ring``. The 768
 partial sums of the filter are those of the compact's list, but 6 points of ``u_peak`` are only
 on the ECO and 13 of ``u_peak`` and ``u_pileup`` only on the compact (796 in run 016), so the two
-lists are not equal. ``make eco2-points`` prints the comparison after the sign-off, and fails on a
+lists are not equal. Each list repeats when the check runs again on its own netlist, so the
+difference follows from the checker's work on the patched netlist in units whose logic the
+patch leaves as it was. ``make eco2-points`` prints the comparison after the sign-off, and fails on a
 point in a unit that the ECO changes or in a unit where the compact's check left none.
 
 Patch

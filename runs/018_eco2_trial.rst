@@ -190,7 +190,11 @@ The rtl check's list of points left to random runs is not that of the compact de
 compact's 796 (run 016) and the ECO's 789, 783 are in both, among them the filter's 768 partial
 sums; 6 are only on the ECO and 13 only on the compact, all in ``u_peak`` and ``u_pileup``, which
 the patch does not touch. No point is in ``u_input`` or ``u_ring`` (``make eco2-points``). The
-ECO's list was the same in the trial's sign-off and in the recorded one.
+ECO's list was the same in the trial's sign-off and in the recorded one, and a second
+``--only rtl`` run on the compact's final layout, in a folder of its own, gave the compact's 796
+points again, so each list repeats on its own netlist. The 19 points follow from the checker's
+work on the patched netlist, in units whose logic the patch leaves as it was. No other patch was
+tried against this criterion.
 
 Own checks
 ----------

@@ -182,6 +182,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 5,283 um2
+   * - 019
+     - ``01f5ee5`` (``v1.4``), clean checkout
+     - full sign-off of 1.0, eco1, grade2, compact and eco2, and release run of eco2, PASS
+     - +22.6 ps
+     - 0
+     - +9.3 ps
+     - 0
+     - 0
+     - 5,283 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,

@@ -38,46 +38,51 @@ Five releases stand, and `make signoff` rebuilds and signs off all five from a c
 | 1.1, echo limit, ECO on the 1.0 database | `849830d`, `v1.1` | 941 ps | signed off in run 011 |
 | 1.2, speed grade 2 | `b4b800c`, `v1.2` | 888 ps | signed off in run 014 |
 | 1.3, compact derivative with spare cells | `1dca323`, `v1.3` | 941 ps | signed off in run 017 |
-| 1.4, zone range check, metal-only ECO on 1.3 | see below | 941 ps | signed off in run 018; release run 019 to come |
+| 1.4, zone range check, metal-only ECO on 1.3 | `01f5ee5`, `v1.4` | 941 ps | signed off in run 019 |
 
 Release 1.4 drops a histogram whose header names a zone of 61,440 or more, which the 240 x 256
 sensor does not have, as a framing error, and reads 0x02 in the revision byte of `ID`. The change
 is an ECO in metal alone on the final layout of the compact derivative: 17 spare gates, one spare
 flop and one released inverter take the new logic, 44 nets are routed again on M2 to M5, and no
 cell is added, removed, moved or resized. The RTL, bench, model and test changes are patches in
-`eco2/`, and the ECO has its own sign-off configuration, `vanderhoof_hpu_eco2`. Run 018, the
-trial and a full sign-off with `--record`, ended in SIGNOFF PASS (29 passed), with every own
-check passing on the ECO layout.
+`eco2/`, and the ECO has its own sign-off configuration, `vanderhoof_hpu_eco2`. Run 019,
+`make signoff` from a clean checkout of `01f5ee5`, rebuilt and signed off releases 1.0 to 1.3 to
+the same final DEFs as run 017, then made the ECO and signed it off: all five configurations
+ended in SIGNOFF PASS, and every own check passed on all five layouts. The sign-off command's
+release run on the ECO (`signoff run signoff/vanderhoof_hpu_eco2.toml --release`) on the same
+build ended in SIGNOFF PASS (30 passed). The trial (run 018) took four patches to reach this one, and its
+recorded sign-off gave the same figures.
 
 | Target | Specification | Release 1.4 | Run | State |
 |---|---|---|---|---|
-| Function | bit-exact against the model, with the range check's cases | 12 of 12 bench runs on RTL and both netlists | 018 | met |
-| Sustained throughput | at most 544 cycles per histogram, also with headers out of range mixed in | 520 at L = 4 and at L = 1 | 018 | met |
-| Coverage | 90% of lines and branches (sign-off bars) | 99.85% lines, 99.36% branches with both testbenches | 018 | met |
-| Mutants | 85% of all, 70% of control logic (sign-off bars); the new lines' mutants killed | 30 of 30, 20 of 20; 21 of 21 mutants of the new lines (`make eco2-mutants`) | 018 | met |
-| Equivalence | final netlist equal to the new synthesis, with no point left, and to the RTL | 6,771 of 6,771 registers proved against the new synthesis, `points.txt` empty; against the RTL 789 points on random runs, none in `u_input` or `u_ring` | 018 | met |
-| RTL check's list equal to 1.3's | the same points left to random runs | 783 in both, with the filter's 768 partial sums; 6 only on 1.4 and 13 only on 1.3, in `u_peak` and `u_pileup` | 018 | not met |
-| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | no violation | +22.6 ps (func, at `hist_tready`), +544.5 ps (shift); TT +236.5 / +662.9, FF +298.1 / +731.0; 1.3: +24.5 ps | 018 | met |
-| Hold at SS, TT and FF | no violation | +25.4, +14.5, +9.3 ps, both modes | 018 | met |
+| Function | bit-exact against the model, with the range check's cases | 12 of 12 bench runs on RTL and both netlists | 019 | met |
+| Sustained throughput | at most 544 cycles per histogram, also with headers out of range mixed in | 520 at L = 4 and at L = 1 | 019 | met |
+| Coverage | 90% of lines and branches (sign-off bars) | 99.85% lines, 99.36% branches with both testbenches | 019 | met |
+| Mutants | 85% of all, 70% of control logic (sign-off bars); the new lines' mutants killed | 30 of 30, 20 of 20; 21 of 21 mutants of the new lines (`make eco2-mutants`) | 019; new lines in CI | met |
+| Equivalence | final netlist equal to the new synthesis, with no point left, and to the RTL | 6,771 of 6,771 registers proved against the new synthesis, `points.txt` empty; against the RTL 789 points on random runs, none in `u_input` or `u_ring` | 019 | met |
+| RTL check's list equal to 1.3's | the same points left to random runs | 783 in both, with the filter's 768 partial sums; 6 only on 1.4 and 13 only on 1.3, in `u_peak` and `u_pileup` | 019 | not met |
+| Setup at SS, 941 ps, 28 ps uncertainty, 5% OCV | no violation | +22.6 ps (func, at `hist_tready`), +544.5 ps (shift); TT +236.5 / +662.9, FF +298.1 / +731.0; 1.3: +24.5 ps | 019 | met |
+| Hold at SS, TT and FF | no violation | +25.4, +14.5, +9.3 ps, both modes | 019 | met |
 | Changed paths | slack of bank state, bin counter, `hist_tready`, header clock-gate enables and the new flop before and after | `hist_tready` +44.9 to +11.0 ps on the flow's extraction (+22.6 ps in the sign-off); the others at least +178 ps; the new flop's hold at FF +63.5 ps (table in [runs/018_eco2_trial.rst](runs/018_eco2_trial.rst)) | 018 | reported |
-| Metal only | 0 cells added, removed, moved or resized; nets rerouted at the patch's | 0, 0, 0, 0; 44 nets | 018 | met |
-| Frozen against 1.3 | ports, pins, pin order, outline, placement, base layers, clock tree; M6 to M9 and V5 up | 0 changes on every item | 018 | met |
-| Masks | changed and held listed | changed: M1 (enclosures of new V1 vias only), V1 to V4, M2 to M5; held: base layers, M6 to M9, V5 to V9 | 018 | met |
-| Static IR drop | 2% per rail | 1.46% (10.2 mV) on VDD, 1.24% on VSS, as 1.3 | 018 | met |
-| Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | 018 | met |
-| Die area | at most 13,100 um2, the outline of 1.3 | 12,860.87 um2 (160.380 x 80.190 um) | 018 | met |
-| Utilization | that of 1.3 | 71.4% at the end (cells and SRAMs) | 018 | met |
-| Vt mix at the end | SLVT at most 28%, RVT at least 30%, without spares | SLVT 5.5%, LVT 12.7%, RVT 81.7% | 018 | met |
-| Leakage at TT, standard cells | beside 1.3's | 34.64 uW, as 1.3 | 018 | reported |
-| Power at TT, 941 ps | | 38.65 mW, of which SRAMs 29.0 mW (1.3: 38.65 mW) | 018 | reported |
-| Clock | insertion and skew, at most 25 ps (plan) | the tree of 1.3: mean insertion 193.6 ps at SS and 110.0 ps at FF, skew 21.6 and 15.4 ps; port registers within 9.3 ps | 018 | met |
-| Scan | nine chains, no flop off the chains | 8 x 790 to 791, 446 in `ring_clk`, the taken flop on its chain, all shift | 018 | met |
-| Spare cells | the taken ones listed and exempt, every other one tied, unloaded and on its chain | 18 taken, 308 left; spare check passes and fails on an untied spare off the list | 018 | met |
-| Hand-off views | built and read back, abstract as 1.3's | LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS, spare list with the taken spares; every read-back passes; 820 pins equal to 1.3's | 018 | met |
+| Metal only | 0 cells added, removed, moved or resized; nets rerouted at the patch's | 0, 0, 0, 0; 44 nets | 019 | met |
+| Frozen against 1.3 | ports, pins, pin order, outline, placement, base layers, clock tree; M6 to M9 and V5 up | 0 changes on every item | 019 | met |
+| Masks | changed and held listed | changed: M1 (enclosures of new V1 vias only), V1 to V4, M2 to M5; held: base layers, M6 to M9, V5 to V9 | 019 | met |
+| Static IR drop | 2% per rail | 1.46% (10.2 mV) on VDD, 1.24% on VSS, as 1.3 | 019 | met |
+| Routing, DRC, LVS | clean | 0 router violations, 0 DRC, LVS clean | 019 | met |
+| Die area | at most 13,100 um2, the outline of 1.3 | 12,860.87 um2 (160.380 x 80.190 um) | 019 | met |
+| Utilization | that of 1.3 | 71.4% at the end (cells and SRAMs) | 019 | met |
+| Vt mix at the end | SLVT at most 28%, RVT at least 30%, without spares | SLVT 5.5%, LVT 12.7%, RVT 81.7% | 019 | met |
+| Leakage at TT, standard cells | beside 1.3's | 34.64 uW, as 1.3 | 019 | reported |
+| Power at TT, 941 ps | | 38.65 mW, of which SRAMs 29.0 mW (1.3: 38.65 mW) | 019 | reported |
+| Clock | insertion and skew, at most 25 ps (plan) | the tree of 1.3: mean insertion 193.6 ps at SS and 110.0 ps at FF, skew 21.6 and 15.4 ps; port registers within 9.3 ps | 019 | met |
+| Scan | nine chains, no flop off the chains | 8 x 790 to 791, 446 in `ring_clk`, the taken flop on its chain, all shift | 019 | met |
+| Spare cells | the taken ones listed and exempt, every other one tied, unloaded and on its chain | 18 taken, 308 left; spare check passes and fails on an untied spare off the list | 019 | met |
+| Hand-off views | built and read back, abstract as 1.3's | LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS, spare list with the taken spares; every read-back passes; 820 pins equal to 1.3's | 019 | met |
 
-Every figure of release 1.4 comes from run 018, recorded in
-[runs/018_eco2_trial.rst](runs/018_eco2_trial.rst) and in [runs/signoff.csv](runs/signoff.csv)
-(rows `vanderhoof_hpu_eco2`). The RTL check leaves 19 different points in two units that the
+Every figure of release 1.4 comes from run 019, recorded in
+[runs/019_release_1_4.rst](runs/019_release_1_4.rst) and in [runs/signoff.csv](runs/signoff.csv)
+(rows `vanderhoof_hpu_eco2`), but the slack of the changed paths, which comes from the trial,
+[runs/018_eco2_trial.rst](runs/018_eco2_trial.rst), on the same final layout. The RTL check leaves 19 different points in two units that the
 patch does not touch, so its list does not equal that of release 1.3, which the review of the
 plan asked for (finding 33). The flow's own extraction reads `hist_tready` at +11.0 ps, under
 the 20 ps margin that release 1.3 kept, and the sign-off at +22.6 ps.
@@ -189,7 +194,12 @@ command, and the second testbench that kills four others does not count at a rel
 [doc/verification.rst](doc/verification.rst)). The finalizer's proof shows the invariant that
 settles its mutant rather than comparing two copies, and the link from it to the mutant is
 argued in that document. The ECO's points sweep can still fail if the machine stays loaded
-through all ten attempts.
+through all ten attempts. In release 1.4 the RTL check's list of points left to random runs is
+not that of release 1.3, as the review of its plan asked (finding 33): each list repeats on its
+own netlist, and they differ in 19 points of units that the patch does not touch. The patch's
+simulation against the new synthesis is a random sample, and the sign-off's equivalence check is
+its proof. Group 20, the spare group beside the input unit, has only its XOR2 and buffers left,
+so a later fix there reaches group 16, 20 um away, or group 10.
 
 ## Building and testing
 
