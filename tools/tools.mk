@@ -32,3 +32,6 @@ SIMULATE_RTL = poppy sim -nospecify --timescale 1ns/1ps --top
 ECO_POINTS = python3 tools/eco_points.py
 ECO_POINTS_JOB = tools/eqcheck_eco_points.yaml
 ECO_LAYOUT_JOB = tools/eqcheck_eco_layout.yaml
+
+# one unit synthesized alone by gatesyn, for its size: output folder, module, parameters, sources
+SYNTHESIS_UNIT = gatesyn tools/synth_unit.tcl
