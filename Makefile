@@ -221,4 +221,5 @@ include eco/eco1.mk
 include grade2/grade2.mk
 include compact/compact.mk
 include eco2/eco2.mk
+include taps12/taps12.mk
 include tests/mutants.mk

@@ -1,0 +1,81 @@
+include = "signoff/vanderhoof_hpu_taps12.limits.toml"
+design = "taps12/vanderhoof_hpu_taps12.json"
+
+# 12-tap derivative with 192-bit templates in a 256x64 template store, from its own synthesis in
+# its own outline
+[files]
+synth = "build/taps12/synth/vanderhoof_hpu.v"
+def = "build/taps12/flow/6_final.def"
+gds = "build/taps12/flow/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Clock domain crossings between clk and ring_clk
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cross_config_request", "u_ring.cross_count_ack", "u_ring.cross_template_request", "u_ring_core.cross_config_ack", "u_ring_core.cross_copy_request", "u_ring_core.cross_count_request", "u_ring_core.cross_template_ack"]
+reason = "request and acknowledge bits of the four-phase handshakes, each a register in its own domain sampled by a two-stage sync_bit in the other"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_reset_ring.u_sync.stage1", "u_reset_ring.u_sync.stage2"]
+modes = ["func"]
+reason = "the ring reset pin is asserted asynchronously and released through sync_reset in ring_clk; in test mode the resets follow the pins"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.u_sync.stage1", "u_reset_core.u_sync.stage2"]
+modes = ["func"]
+reason = "the core reset pin is asserted asynchronously and released through sync_reset in clk; in test mode the resets follow the pins"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_config_gain", "u_ring.cross_config_offset", "u_ring.cross_config_limit_tag"]
+reason = "held by the ring node from before its configuration request rises until the acknowledge is seen low; the core loads them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cross_template_number", "u_ring.cross_template_data"]
+to = ["u_sequencer.wide.u_template.u_ram.addr_in", "u_sequencer.wide.u_template.u_ram.wd_in"]
+reason = "held by the ring node for the whole template handshake; the sequencer writes them into the template store only after the synchronized template request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_core.cross_count_value"]
+to = ["u_ring.framing_errors"]
+reason = "held by the core from before its count request rises until the acknowledge returns; the ring node loads the count only on the synchronized request"
+
+# The derivative keeps the ports of release 1.4 and their order along each edge, so that the SoC
+# routes to its slot as to the old one. Pin shapes and the outline are new.
+[frozen]
+start = "build/eco2/flow/6_final.def"
+keep = ["ports", "pin_order"]
+reason = "the 12-tap derivative has the interface of release 1.4 on the same edges in the same order, in a new outline with pins at new positions"
+
+# a second bench of the same top for the mutants of the extra draws that the first bench missed:
+# the reset release in functional and test mode, the framing error count to 255, and peaks with
+# sub-bin offsets of +32 and -32 after an earlier echo
+[[extra_bench]]
+top = "hpu_mutants_tb"
+files = ["tests/mutants/hpu_mutants_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=resets", "+test=framing_count", "+test=offsets"]

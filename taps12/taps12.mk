@@ -1,0 +1,81 @@
+# release 1.5: the 12-tap derivative with 192-bit templates in a 256x64 template store, a new
+# implementation from its own synthesis in its own outline
+TAPS12 = build/taps12
+TAPS12_STAMPS = $(TAPS12)/stamps
+TAPS12_SYNTH = $(TAPS12)/synth
+TAPS12_FLOW = $(TAPS12)/flow
+TAPS12_PATCHES = eco/rtl.patch eco/bench.patch eco2/rtl.patch eco2/bench.patch \
+    $(wildcard taps12/rtl.patch taps12/bench.patch)
+
+.PHONY: taps12-source taps12-synth taps12-bench taps12-narrow taps12-narrow-case taps12-filter-size
+
+# patched sources
+# The released rtl/, tb/, model/ and tests/ are copied afresh under build/taps12 and take the
+# patches of releases 1.1 and 1.4, then those of the derivative; the vectors are generated again
+# from the patched model.
+TAPS12_INPUTS = $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc')) $(TAPS12_PATCHES)
+
+$(TAPS12_STAMPS)/source: FORCE
+	$(call stamp,$(TAPS12_INPUTS),$(TAPS12_PATCHES))
+
+$(TAPS12)/patched: $(TAPS12_STAMPS)/source
+	rm -rf $(TAPS12)/rtl $(TAPS12)/tb $(TAPS12)/model $(TAPS12)/tests $@
+	cp -r rtl tb model tests $(TAPS12)/
+	@for patch in $(TAPS12_PATCHES); do patch -p1 -s -d $(TAPS12) < $$patch || exit 1; done
+	cd $(TAPS12) && python3 tests/gen_cases.py > gen_cases.log
+	@touch $@
+
+taps12-source: $(TAPS12)/patched
+
+# synthesis of the derivative's RTL
+TAPS12_RTL = $$(ls $(TAPS12)/rtl/*.v | sort)
+
+$(TAPS12_STAMPS)/synth: $(TAPS12)/patched FORCE
+	$(call stamp,$(TAPS12_RTL) tools/synth.tcl $(wildcard constraints/*.sdc),$(SYNTHESIS))
+
+$(TAPS12_SYNTH)/$(DESIGN).v: $(TAPS12_STAMPS)/synth
+	@mkdir -p $(TAPS12_SYNTH)
+	$(SYNTHESIS) $(TAPS12_SYNTH) $(TAPS12_RTL) > $(TAPS12_SYNTH)/synth.log 2>&1 || { tail -20 $(TAPS12_SYNTH)/synth.log; exit 1; }
+	@$(call synthesis_summary,$(TAPS12_SYNTH)/synth.log)
+
+taps12-synth: $(TAPS12_SYNTH)/$(DESIGN).v
+
+# the filter alone at 8 taps of 128-bit templates and at 12 taps of 192-bit ones, for the sizing table
+taps12-filter-size: $(TAPS12)/patched
+	@for size in "8 128" "12 192"; do \
+	    set -- $$size; mkdir -p $(TAPS12)/filter_$$1; \
+	    $(SYNTHESIS_UNIT) $(TAPS12)/filter_$$1 hpu_filter "TAPS=$$1 TEMPLATE_BITS=$$2" $(TAPS12)/rtl/hpu_filter.v \
+	        > $(TAPS12)/filter_$$1/synth.log 2>&1 || { tail -20 $(TAPS12)/filter_$$1/synth.log; exit 1; }; \
+	    echo "filter at $$1 taps:" $$(grep -E "^(cells|registers|area)" $(TAPS12)/filter_$$1/results.txt); \
+	done
+
+# release 1.4's parameters
+# At 8 taps and 128-bit templates the derivative's RTL must give release 1.4's synthesized netlist
+# byte for byte, but for the template store's instance name, which gains the generate branch.
+# narrow_netlist FOLDER EDIT synthesizes a copy of the derivative's RTL at those parameters, with
+# the sed expression EDIT applied to the sequencer, and renames the instance back.
+narrow_netlist = rm -rf $(1); mkdir -p $(1)/rtl $(1)/synth; cp $(TAPS12)/rtl/*.v $(1)/rtl/; \
+    sed -i -e 's/\(parameter *TAPS *= *\)12,/\18,/' -e 's/\(parameter *TEMPLATE_BITS *= *\)192,/\1128,/' \
+        $(1)/rtl/vanderhoof_hpu.v; \
+    grep -q "TAPS *= 8," $(1)/rtl/vanderhoof_hpu.v && grep -q "TEMPLATE_BITS = 128," $(1)/rtl/vanderhoof_hpu.v; \
+    sed -i -e '$(2)' $(1)/rtl/hpu_sequencer.v; \
+    $(SYNTHESIS) $(1)/synth $$(ls $(1)/rtl/*.v | sort) > $(1)/synth/synth.log 2>&1 || { tail -20 $(1)/synth/synth.log; exit 1; }; \
+    sed 's/u_sequencer\.narrow\.u_template\./u_sequencer.u_template./' $(1)/synth/$(DESIGN).v > $(1)/narrow.v
+
+taps12-narrow: $(TAPS12)/patched $(ECO2_SYNTH)/$(DESIGN).v
+	@$(call narrow_netlist,$(TAPS12)/narrow,)
+	cmp $(TAPS12)/narrow/narrow.v $(ECO2_SYNTH)/$(DESIGN).v
+	@echo "taps12-narrow: the RTL at 8 taps and 128-bit templates gives release 1.4's netlist"
+
+# the same with the write guard's bound one step longer must differ
+taps12-narrow-case: $(TAPS12)/patched $(ECO2_SYNTH)/$(DESIGN).v
+	@$(call narrow_netlist,$(TAPS12)/narrow_case,s/TEMPLATE_LAST - 10.d1/TEMPLATE_LAST/)
+	! cmp -s $(TAPS12)/narrow_case/narrow.v $(ECO2_SYNTH)/$(DESIGN).v
+	@echo "taps12-narrow-case: a changed guard gives another netlist"
+
+# testbench of the derivative, with coverage and mutants
+SIGNOFF_TAPS12 = signoff run signoff/$(DESIGN)_taps12.toml
+
+taps12-bench: $(TAPS12)/patched
+	$(SIGNOFF_TAPS12) --only lock,design,bench,coverage,mutants --out build/signoff/taps12_bench
+-include taps12/layout.mk
