@@ -7,8 +7,9 @@ four or the zone's echo limit, on an AXI4-Stream output. Configuration and templ
 the SoC's daisy-chained register ring. An ambient-image bus crosses the block unchanged. This
 document gives everything that is seen at the ports and in the registers of release 1.1, which
 adds the echo limit, of release 1.2, speed grade 2, which is release 1.1 at a faster clock,
-of release 1.3, the compact derivative, which is release 1.1 in a smaller outline, and of
-release 1.4, which adds a zone range check to the compact derivative.
+of release 1.3, the compact derivative, which is release 1.1 in a smaller outline, of
+release 1.4, which adds a zone range check to the compact derivative, and of release 1.5, the
+12-tap derivative, which is release 1.4 with 12 taps and 192-bit templates.
 Section Release 1.0 lists what the earlier release lacks. The formats and
 the arithmetic are defined in the plan (Vanderhoof-HPU plan, sections Formats and Processing).
 
@@ -24,8 +25,11 @@ The top module is ``vanderhoof_hpu``.
      - Default
      - Meaning
    * - ``TAPS``
-     - 8
+     - 8, or 12 in release 1.5
      - Matched-filter taps, 6 to 12
+   * - ``TEMPLATE_BITS``
+     - 192
+     - Template width, 128 or 192, in release 1.5 only
    * - ``NODE_ID``
      - 8'h11
      - Register-ring node number
@@ -268,7 +272,8 @@ reserved in the echo FIFO.
    * - Signal and bits
      - Field
    * - ``echo_tdata[39:0]``
-     - Amplitude: the exact filter sum at the peak bin, zero-extended (35 bits at 8 taps)
+     - Amplitude: the exact filter sum at the peak bin, zero-extended (35 bits at 8 taps, 36
+       in release 1.5)
    * - ``echo_tdata[49:40]``
      - Peak bin, 0 to 1023
    * - ``echo_tdata[56:50]``
@@ -348,8 +353,8 @@ write returns the write data unchanged. Reserved register bits read as zero.
      - ``ID``
      - R
      -
-     - [31:24] 0x48, [23:16] ``TAPS``, [15:8] ``NODE_ID``, [7:0] revision, 0x02 from release
-       1.4 and 0x01 before
+     - [31:24] 0x48, [23:16] ``TAPS``, [15:8] ``NODE_ID``, [7:0] revision, 0x01 up to release
+       1.3, 0x02 in release 1.4 and 0x03 in release 1.5
    * - 0x01
      - ``GAIN``
      - RW
@@ -369,7 +374,7 @@ write returns the write data unchanged. Reserved register bits read as zero.
      - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA3``
      - RW
      - 0
-     - Staged template, 128 bits; ``TEMPLATE_DATA0`` holds bits 31:0
+     - Staged template bits 127:0, ``TEMPLATE_DATA0`` holding bits 31:0
    * - 0x08
      - ``TEMPLATE_WRITE``
      - W
@@ -385,6 +390,11 @@ write returns the write data unchanged. Reserved register bits read as zero.
      - R
      - 0
      - [15:0] histograms dropped for framing, saturating
+   * - 0x0B and 0x0C
+     - ``TEMPLATE_DATA4`` and ``TEMPLATE_DATA5``
+     - RW
+     - 0
+     - Staged template bits 191:128, in release 1.5 only
 
 Configuration
 ~~~~~~~~~~~~~
@@ -433,7 +443,8 @@ interleave, so every histogram uses either the old or the new template whole. Wh
 when the write races the start is free.
 
 Coefficient k of a template (k = 0 to ``TAPS``-1) is bits W.k+W-1 to W.k of the 128 bits, with
-W = min(16, floor(128/``TAPS``)), unsigned. At 8 taps W is 16.
+W = min(16, floor(128/``TAPS``)), unsigned. At 8 taps W is 16. Release 1.5 stages, stores and
+reads templates of 192 bits (section 12-tap derivative).
 
 Error counters
 ~~~~~~~~~~~~~~
@@ -518,6 +529,7 @@ samples after the accepted write and up to ring edge 5 returns bit 1 set, and on
 samples at ring edge 6 or later returns bit 1 clear. Because 10 periods of ``clk`` are shorter
 than one period of ``ring_clk``, ring edge 1 is the first or the second rising edge of
 ``ring_clk`` after ``clk`` edge 0, so the crossing reads idle from the sixth or the seventh.
+Release 1.5 writes a third word and acknowledges one edge later (section 12-tap derivative).
 
 Bit 0 of ``STATUS`` shows the configuration copy that the core asks for after every reset,
 independently of bit 1. A crossing that the core had acknowledged before the reset took effect
@@ -532,7 +544,8 @@ Requests that meet
    * - Requests
      - Outcome
    * - Template write and template read of a starting histogram
-     - Never interleaved. The histogram uses the old or the new template whole, order free.
+     - Never interleaved. The histogram uses the old or the new template whole, order free. In
+       release 1.5 the start can wait up to three cycles for the write.
    * - Ring write while its crossing is busy
      - Answered retry, nothing changed, not lost if resent
    * - Configuration change, echo limit included, while a histogram is in process
@@ -550,7 +563,7 @@ Requests that meet
      - Answered in order, each in its own cycle
    * - Core reset while a template is written
      - The template is written again whole after the reset, at the edges given in section
-       Resets
+       Resets, or for release 1.5 in section 12-tap derivative
 
 Speed grade 2
 -------------
@@ -590,6 +603,131 @@ of release 1.3 beat for beat. Firmware tells the two apart by the revision byte.
 The check is built from 18 of the derivative's spare cells. The spare flop that holds the range
 bit stays in its scan chain, so the chains keep the lengths of release 1.3 (790 or 791 on
 ``clk``, 446 on ``ring_clk``). The other spares stay tied and open.
+
+12-tap derivative
+-----------------
+
+Release 1.5, the 12-tap derivative, has the function of release 1.4 with ``TAPS`` = 12 and
+``TEMPLATE_BITS`` = 192, so that each of the 12 coefficients keeps 16 bits. It is laid out anew
+in its own outline. Its ports and pins, on the same edges and in the same order as in release
+1.4, its clocks, port delays and reset behaviour are those of release 1.4, and it has the echo
+limit and the zone range check. The template registers, the template memory, ``ID``, the width
+of the amplitude and the edges of a template written again after a core reset differ, as given
+below.
+
+Template registers and memory
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Six ``TEMPLATE_DATA`` registers stage a template of 192 bits. The four of release 1.4 keep their
+addresses, and the two new ones are placed at 0x0B and 0x0C. All six are read-write, are reset
+to 0 by the ring reset and follow the rules of section Templates. A write to ``TEMPLATE_WRITE``
+sends all 192 bits with the template number, with the retry and crossing rules unchanged. In
+releases 1.0 to 1.4, 0x0B and 0x0C are unknown addresses and are answered with status 2.
+
+.. list-table:: Template staging in release 1.5
+   :header-rows: 1
+
+   * - Address
+     - Register
+     - Template bits
+   * - 0x04
+     - ``TEMPLATE_DATA0``
+     - 31:0
+   * - 0x05
+     - ``TEMPLATE_DATA1``
+     - 63:32
+   * - 0x06
+     - ``TEMPLATE_DATA2``
+     - 95:64
+   * - 0x07
+     - ``TEMPLATE_DATA3``
+     - 127:96
+   * - 0x0B
+     - ``TEMPLATE_DATA4``
+     - 159:128
+   * - 0x0C
+     - ``TEMPLATE_DATA5``
+     - 191:160
+
+``TEMPLATE_DATA``\ i holds template bits 32i+31 to 32i, and coefficient k (k = 0 to 11) is bits
+16k+15 to 16k, unsigned. The core writes template t into the template memory as three
+consecutive words, bits 63:0 at address 4t, bits 127:64 at 4t+1 and bits 191:128 at 4t+2.
+Address 4t+3 is never written or read.
+
+Revision and coefficient width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ID`` reads {0x48, 0x0C, ``NODE_ID``, 0x03}, which is 0x480C1103 at the default ``NODE_ID``.
+``TAPS`` alone does not give the template format, because a 12-tap build of release 1.4's RTL
+reads revision 0x02 and has W = 10 and four staging registers. A template packed for one of the
+two builds and written to the other mixes neighbouring coefficients, and no status shows it.
+Firmware must therefore read ``ID`` and pack each template by its revision. Coefficient k is
+bits W.k+W-1 to W.k in every revision.
+
+.. list-table:: Template format by revision
+   :header-rows: 1
+
+   * - ``ID[7:0]``
+     - Template bits
+     - Staging registers
+     - W
+   * - 0x01 or 0x02
+     - 128
+     - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA3``
+     - min(16, floor(128/``TAPS``))
+   * - 0x03
+     - 192
+     - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA5``
+     - min(16, floor(192/``TAPS``))
+
+Template writes and histogram starts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Steps are counted in cycles of ``clk``, with step 0 the cycle after the one in which the core
+decides to start a histogram. The histogram reads its three template words at steps 1, 2 and 3.
+A template write takes three consecutive cycles of the template memory, which has a single port.
+A write is not begun in the cycle that decides a start nor at steps 0 to 2, and a start waits
+while a write is in its three cycles. The writes and the reads thus never share a cycle, and
+every histogram uses the old or the new template whole. A template write delays at most one
+start, by at most three cycles.
+
+Without template writes a histogram takes 520 cycles, 489 ns at 941 ps, within the 544 cycles
+that the required rate allows.
+
+Echo amplitude
+~~~~~~~~~~~~~~
+
+The amplitude is 16 + 16 + 4 = 36 bits wide, in ``echo_tdata[35:0]``, and bits 39:36 of the
+field are zero. The rest of the echo beat is unchanged.
+
+Pending template after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Section Template crossing across a core reset applies with the edges below, counted from the
+same edge 0.
+
+.. list-table:: Pending template after the release, release 1.5
+   :header-rows: 1
+
+   * - ``clk`` edge
+     - Event
+   * - 7
+     - Template memory writes bits 63:0
+   * - 8
+     - Template memory writes bits 127:64
+   * - 9
+     - Template memory writes bits 191:128
+   * - 11
+     - The core raises its acknowledge to the ring node
+
+Ring edge 1 is the first rising edge of ``ring_clk`` after ``clk`` edge 11, or the next one when
+the acknowledge changes within the synchronizer's setup and hold window of that edge. ``STATUS``
+bit 1 reads set up to ring edge 5 and clear from ring edge 6, as before. Edge 11 comes 11
+periods of ``clk``, 10,351 ps, after edge 0, which is more than one period of ``ring_clk``. Ring
+edge 1 is therefore the second or the third rising edge of ``ring_clk`` after ``clk`` edge 0, so
+the crossing reads idle from the seventh or the eighth. The window case is included, because the
+ring edge whose window the acknowledge can meet is the one between 10,000 and 20,000 ps after
+edge 0, which is the second.
 
 Release 1.0
 -----------
