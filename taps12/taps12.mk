@@ -7,7 +7,8 @@ TAPS12_FLOW = $(TAPS12)/flow
 TAPS12_PATCHES = eco/rtl.patch eco/bench.patch eco2/rtl.patch eco2/bench.patch \
     $(wildcard taps12/rtl.patch taps12/bench.patch)
 
-.PHONY: taps12-source taps12-synth taps12-bench taps12-narrow taps12-narrow-case taps12-filter-size
+.PHONY: taps12-source taps12-synth taps12-bench taps12-narrow taps12-narrow-case taps12-filter-size \
+    taps12-equivalence
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/taps12 and take the
@@ -78,4 +79,35 @@ SIGNOFF_TAPS12 = signoff run signoff/$(DESIGN)_taps12.toml
 
 taps12-bench: $(TAPS12)/patched
 	$(SIGNOFF_TAPS12) --only lock,design,bench,coverage,mutants --out build/signoff/taps12_bench
+
+# equivalence of the placed netlist with the derivative's RTL, in two steps as for 1.0: the RTL
+# against the synthesized netlist with the hints of synthesis, then that netlist against the placed one
+TAPS12_EQUIVALENCE = $(TAPS12)/equivalence
+taps12_prove = cd $$(realpath $(TAPS12_EQUIVALENCE)/$(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
+    || { tail -3 run.log; exit 1; }; tail -1 run.log | cut -c1-160
+
+$(TAPS12_STAMPS)/equivalence: $(TAPS12_FLOW)/2_place.odb FORCE
+	$(call stamp,$(TAPS12_RTL) $(TAPS12_SYNTH)/$(DESIGN).v $(TAPS12_FLOW)/2_place.odb flow/functional_netlist.tcl \
+	    $(EQUIVALENCE_JOBS),$(REFERENCE) $(EQUIVALENCE))
+$(TAPS12_EQUIVALENCE)/pass: $(TAPS12_STAMPS)/equivalence
+	rm -rf $(TAPS12_EQUIVALENCE)
+	mkdir -p $(TAPS12_EQUIVALENCE)/synthesis/inputs $(TAPS12_EQUIVALENCE)/layout/inputs
+	$(REFERENCE) -o $(TAPS12_EQUIVALENCE)/synthesis/inputs/reference.v $(TAPS12_RTL) > $(TAPS12_EQUIVALENCE)/reference.log 2>&1
+	cp -r $(TAPS12_SYNTH)/hints $(TAPS12_EQUIVALENCE)/synthesis/inputs/hints
+	$(call variant_stage,TAPS12,functional_synthesis,flow/functional_netlist.tcl,\
+	    NETLIST=$(TAPS12_SYNTH)/$(DESIGN).v FUNCTIONAL=$(TAPS12_EQUIVALENCE)/synthesis/inputs/synthesized.v)
+	$(call variant_stage,TAPS12,functional_place,flow/functional_netlist.tcl,\
+	    NETLIST=$(TAPS12_FLOW)/2_place.odb FUNCTIONAL=$(TAPS12_EQUIVALENCE)/layout/inputs/placed.v)
+	cp $(TAPS12_EQUIVALENCE)/synthesis/inputs/synthesized.v $(TAPS12_EQUIVALENCE)/layout/inputs/
+	@for job in $(EQUIVALENCE_JOBS); do \
+	    step=$$(basename $$job .yaml | sed 's/.*_//'); \
+	    $(call job_file,$$job,$(TAPS12_EQUIVALENCE)/$$step/job.yaml); \
+	done
+	$(call taps12_prove,synthesis)
+	$(call taps12_prove,layout)
+	@touch $@
+
+taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
+
 -include taps12/layout.mk
+include taps12/mutants.mk
