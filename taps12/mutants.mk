@@ -10,6 +10,12 @@ TAPS12_MUTANT_MODELS = $(TAPS12)/tb/macros/fakeram_256x64.v $(TAPS12)/tb/macros/
     $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_*.v)
 TAPS12_BENCH.hpu_tb = $(TAPS12)/tb/hpu_tb.sv
 TAPS12_BENCH.hpu_mutants_tb = $(TAPS12)/tests/mutants/hpu_mutants_tb.sv
+TAPS12_BENCH.hpu_template_store_tb = $(TAPS12)/tb/hpu_tb.sv $(TAPS12)/tests/mutants/hpu_template_store_tb.sv
+
+# The template store bench wraps hpu_tb and watches the memory's pins by hierarchical reference,
+# which the sign-off bench may not do. It runs every test of the sign-off bench on the unchanged RTL.
+TAPS12_STORE_TESTS = workload core_reset ring_reset backpressure framing extremes templates ring random \
+    limits limit_changes
 
 .PHONY: taps12-mutants
 
@@ -40,6 +46,7 @@ $(call taps12_mutant,write_address,hpu_sequencer.v,hpu_tb,workload,s/{template_n
 $(call taps12_mutant,read_address,hpu_sequencer.v,hpu_tb,workload,s/{template_select$(taps12_comma) read_word}/{template_number$(taps12_comma) read_word}/)
 $(call taps12_mutant,read_steps,hpu_sequencer.v,hpu_tb,workload,s/(step >= TEMPLATE_LOW) & (step <= TEMPLATE_LAST)/(step >= TEMPLATE_LOW) \& (step < TEMPLATE_LAST)/)
 $(call taps12_mutant,template_last,hpu_sequencer.v,hpu_tb,workload,s/TEMPLATE_LAST = WORDS;/TEMPLATE_LAST = 10\x27d2;/)
+$(call taps12_mutant,read_step_zero,hpu_sequencer.v,hpu_template_store_tb,workload,s/running & (step >= TEMPLATE_LOW) & (step <= TEMPLATE_LAST)/running \& (step >= 10\x27d0) \& (step <= TEMPLATE_LAST)/)
 
 # template capture
 $(call taps12_mutant,capture_late,hpu_sequencer.v,hpu_tb,workload,s/TEMPLATE_LOW + word\[9:0\] + 10.d1/TEMPLATE_LOW + word[9:0] + 10\x27d2/)
@@ -64,7 +71,8 @@ $(call taps12_mutant,top_narrow,vanderhoof_hpu.v,hpu_tb,workload,s/TEMPLATE_BITS
 
 TAPS12_MUTANT_VERDICTS = $(foreach name,$(TAPS12_MUTANT_NAMES),$(TAPS12_MUTANTS)/$(name)/verdict)
 TAPS12_MUTANT_REFERENCES = $(sort $(foreach name,$(TAPS12_MUTANT_NAMES), \
-    $(TAPS12_MUTANTS)/reference/$(TAPS12_MUTANT.$(name).top).$(TAPS12_MUTANT.$(name).test).log))
+    $(TAPS12_MUTANTS)/reference/$(TAPS12_MUTANT.$(name).top).$(TAPS12_MUTANT.$(name).test).log) \
+    $(foreach test,$(TAPS12_STORE_TESTS),$(TAPS12_MUTANTS)/reference/hpu_template_store_tb.$(test).log))
 
 # taps12_simulate RTL,TOP,TEST,LOG runs one test of a bench on a folder of RTL
 taps12_simulate = timeout 300 $(SIMULATE_RTL) $(2) $(1)/*.v $(TAPS12_MUTANT_MODELS) $(TAPS12_BENCH.$(2)) \
