@@ -312,15 +312,15 @@ frame(band_shapes, band, um(0.4))
 
 # SRAM macros
 sram = layer(0xe4e8ee, 0x2b2b2b)
-banks = sorted((x, name) for name, master, x, y, orientation in macros if master == "fakeram_256x64")
+banks = sorted((x, name) for name, master, x, y, orientation in macros if "template" not in name)
 for name, master, x, y, orientation in macros:
     width, height = (um(value) for value in masters[master])
     box = db.Box(x, y, x + width, y + height)
     sram.insert(box)
-    if master == "fakeram_256x64":
-        short = f"bank {[bank for _, bank in banks].index(name)}"
-    else:
+    if "template" in name:
         short = "template\nstore"
+    else:
+        short = f"bank {[bank for _, bank in banks].index(name)}"
     label(short, box.center().x, box.center().y, 3.0)
 
 # pins, as ticks outside the die edge, and a label per group

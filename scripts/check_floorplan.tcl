@@ -53,6 +53,21 @@ if {$placed == 0} {
         set master [$inst getMaster]
         set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
+    # a layout whose settings name a spare grid counts the spares that the grid will place
+    if {[info exists spare_grid]} {
+        source $spare_grid
+        set halo [expr {round($macro_halo * $micron)}]
+        set macro_boxes [lmap inst $macros {
+            set box [$inst getBBox]
+            list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        }]
+        set core [$block getCoreArea]
+        set groups [spare_groups [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $macro_boxes \
+            [expr {round($spare_pitch * $micron)}]]
+        set spares [spare_area $groups $ring_spares]
+        set used [expr {$used + $spares}]
+        puts [format "spares: %d groups and %d ring_clk flops, %.1f um2" $groups $ring_spares $spares]
+    }
     set share [expr {$used / $core_area}]
     puts [format "utilization: %.3f of %.2f um2" $share $core_area]
     # a derivative in a released slot reports its utilization, since the outline is given

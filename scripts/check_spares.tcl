@@ -47,13 +47,35 @@ if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
 }
 
 # expected groups: gates, a scan flop and two tie cells each, and the ring_clk flops
+# The group count is SPARE_GROUPS, or, where the settings name a spare grid, the count of that
+# grid on this core and these macros.
+if {[info exists ::env(SPARE_GROUPS)]} {
+    set group_count $::env(SPARE_GROUPS)
+} elseif {[info exists spare_grid]} {
+    source $spare_grid
+    set halo [expr {round($macro_halo * $micron)}]
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+                [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        }
+    }
+    set core [$block getCoreArea]
+    set group_count [spare_groups [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] $macro_boxes \
+        [expr {round($spare_pitch * $micron)}]]
+} else {
+    puts "check_spares: no SPARE_GROUPS and no spare grid in the settings"
+    exit 1
+}
 set group_cells {
     inv_0 INVx1 inv_1 INVx1 buf_0 BUFx2 buf_1 BUFx2 nand2_0 NAND2x1 nand2_1 NAND2x1
     nor2_0 NOR2x1 nor2_1 NOR2x1 aoi22 AOI22x1 oai22 OAI22x1 xor2 XOR2x1
     tie_gates TIELOx1 tie_flop TIELOx1 flop SDFHx1
 }
 set expected {}
-for {set group 0} {$group < $::env(SPARE_GROUPS)} {incr group} {
+for {set group 0} {$group < $group_count} {incr group} {
     foreach {name cell} $group_cells {
         dict set expected [format spare_g%02d_%s $group $name] $cell
     }
@@ -210,7 +232,7 @@ dict for {name inst} $spares {
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
 }
 puts [format "check_spares: %d spare cells in %d groups and %d ring_clk flops, %d flops, %.1f um2" \
-    [dict size $spares] $::env(SPARE_GROUPS) $ring_spares $flops $area]
+    [dict size $spares] $group_count $ring_spares $flops $area]
 if {[info exists ::env(SPARES_TAKEN)] && $::env(SPARES_TAKEN) ne ""} {
     puts "check_spares: [dict size $taken] taken in $::env(SPARES_TAKEN): [join [lsort -dictionary [dict keys $taken]]]"
 }

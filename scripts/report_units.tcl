@@ -111,3 +111,32 @@ for {set stage 1} {$stage <= 3} {incr stage} {
         [expr {[tcl::mathfunc::min {*}$xs] / double($micron)}] [expr {[tcl::mathfunc::max {*}$xs] / double($micron)}] \
         [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}]]
 }
+
+# worst paths, where PATHS asks for them: the registers or ports at their ends and the cells
+# between them, buffers and inverters counted apart
+if {[info exists ::env(PATHS)] && $::env(PATHS) > 0} {
+    set paths [find_timing_paths -path_delay max -group_path_count $::env(PATHS) -endpoint_path_count 1 -sort_by_slack]
+    foreach path [lrange $paths 0 $::env(PATHS)-1] {
+        set cells 0
+        set buffers 0
+        set start [get_property $path startpoint]
+        set launch [expr {[llength [get_cells -quiet -of_objects $start]] ? [get_full_name [get_cells -of_objects $start]] : ""}]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output" || ![llength [get_cells -quiet -of_objects $pin]]} {
+                continue
+            }
+            set cell [get_cells -of_objects $pin]
+            if {[get_full_name $cell] eq $launch} {
+                continue
+            }
+            if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+                incr buffers
+            }
+            incr cells
+        }
+        puts [format "path %+8.1f ps  %d cells, %d of them buffers or inverters" [get_property $path slack] $cells $buffers]
+        puts "  from [get_full_name $start]"
+        puts "  to   [get_full_name [get_property $path endpoint]]"
+    }
+}

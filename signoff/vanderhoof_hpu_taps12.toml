@@ -8,6 +8,86 @@ synth = "build/taps12/synth/vanderhoof_hpu.v"
 def = "build/taps12/flow/6_final.def"
 gds = "build/taps12/flow/6_final.gds"
 
+# The SoC feeds the block from its bumps onto the M9 straps, each taken as fed at two points 50 um
+# apart, as far from the south edge as from the north edge.
+[power]
+sources.VDD = [
+    ["M9", 7.76, 23.6],
+    ["M9", 7.76, 73.6],
+    ["M9", 18.56, 23.6],
+    ["M9", 18.56, 73.6],
+    ["M9", 29.36, 23.6],
+    ["M9", 29.36, 73.6],
+    ["M9", 40.16, 23.6],
+    ["M9", 40.16, 73.6],
+    ["M9", 50.96, 23.6],
+    ["M9", 50.96, 73.6],
+    ["M9", 61.76, 23.6],
+    ["M9", 61.76, 73.6],
+    ["M9", 72.56, 23.6],
+    ["M9", 72.56, 73.6],
+    ["M9", 83.36, 23.6],
+    ["M9", 83.36, 73.6],
+    ["M9", 94.16, 23.6],
+    ["M9", 94.16, 73.6],
+    ["M9", 104.96, 23.6],
+    ["M9", 104.96, 73.6],
+    ["M9", 115.76, 23.6],
+    ["M9", 115.76, 73.6],
+    ["M9", 126.56, 23.6],
+    ["M9", 126.56, 73.6],
+    ["M9", 137.36, 23.6],
+    ["M9", 137.36, 73.6],
+    ["M9", 148.16, 23.6],
+    ["M9", 148.16, 73.6],
+    ["M9", 158.96, 23.6],
+    ["M9", 158.96, 73.6],
+    ["M9", 169.76, 23.6],
+    ["M9", 169.76, 73.6],
+    ["M9", 180.56, 23.6],
+    ["M9", 180.56, 73.6],
+    ["M9", 191.36, 23.6],
+    ["M9", 191.36, 73.6],
+]
+sources.VSS = [
+    ["M9", 4.16, 23.6],
+    ["M9", 4.16, 73.6],
+    ["M9", 14.96, 23.6],
+    ["M9", 14.96, 73.6],
+    ["M9", 25.76, 23.6],
+    ["M9", 25.76, 73.6],
+    ["M9", 36.56, 23.6],
+    ["M9", 36.56, 73.6],
+    ["M9", 47.36, 23.6],
+    ["M9", 47.36, 73.6],
+    ["M9", 58.16, 23.6],
+    ["M9", 58.16, 73.6],
+    ["M9", 68.96, 23.6],
+    ["M9", 68.96, 73.6],
+    ["M9", 79.76, 23.6],
+    ["M9", 79.76, 73.6],
+    ["M9", 90.56, 23.6],
+    ["M9", 90.56, 73.6],
+    ["M9", 101.36, 23.6],
+    ["M9", 101.36, 73.6],
+    ["M9", 112.16, 23.6],
+    ["M9", 112.16, 73.6],
+    ["M9", 122.96, 23.6],
+    ["M9", 122.96, 73.6],
+    ["M9", 133.76, 23.6],
+    ["M9", 133.76, 73.6],
+    ["M9", 144.56, 23.6],
+    ["M9", 144.56, 73.6],
+    ["M9", 155.36, 23.6],
+    ["M9", 155.36, 73.6],
+    ["M9", 166.16, 23.6],
+    ["M9", 166.16, 73.6],
+    ["M9", 176.96, 23.6],
+    ["M9", 176.96, 73.6],
+    ["M9", 187.76, 23.6],
+    ["M9", 187.76, 73.6],
+]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -76,6 +156,6 @@ reason = "the 12-tap derivative has the interface of release 1.4 on the same edg
 # sub-bin offsets of +32 and -32 after an earlier echo
 [[extra_bench]]
 top = "hpu_mutants_tb"
-files = ["tests/mutants/hpu_mutants_tb.sv"]
+files = ["build/taps12/tests/mutants/hpu_mutants_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=resets", "+test=framing_count", "+test=offsets"]

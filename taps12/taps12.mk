@@ -109,5 +109,5 @@ $(TAPS12_EQUIVALENCE)/pass: $(TAPS12_STAMPS)/equivalence
 
 taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
 
--include taps12/layout.mk
+include taps12/layout.mk
 include taps12/mutants.mk
