@@ -100,6 +100,12 @@ sdc = ["constraints/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
 
+# release 1.4's template store, not in the derivative, listed so that the frozen check can read
+# release 1.4's final DEF
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
