@@ -148,6 +148,7 @@ signoff: gds
 	$(MAKE) --no-print-directory signoff-grade2
 	$(MAKE) --no-print-directory signoff-compact
 	$(MAKE) --no-print-directory signoff-eco2
+	$(MAKE) --no-print-directory signoff-taps12
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
@@ -199,12 +200,15 @@ picture: $(PICTURE_DEF)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The mutant proofs read only the grade's patched sources and run on one core each, so they run
-# beside the rest of CI and are waited for at its end.
-ci: grade2-source
+# The mutant proofs read only the grade's patched sources and run on one core each, and the
+# 12-tap derivative's items read only its own build folder and release 1.4's synthesized netlist,
+# so both run beside the rest of CI and are waited for at its end.
+ci: grade2-source taps12-source eco2-synth
 	@mkdir -p $(FORMAL)
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE= > $(FORMAL)/mutant_proofs.log 2>&1 & proofs=$$!; \
+	$(MAKE) --no-print-directory taps12-ci > $(TAPS12)/ci.log 2>&1 & derivative=$$!; \
 	$(MAKE) --no-print-directory ci-checks; status=$$?; \
+	wait $$derivative || { tail -30 $(TAPS12)/ci.log; exit 1; }; cat $(TAPS12)/ci.log; \
 	wait $$proofs || { tail -20 $(FORMAL)/mutant_proofs.log; exit 1; }; \
 	grep -E "successful proof|failed assertion" $(FORMAL)/mutant_proofs.log; exit $$status
 
@@ -213,7 +217,7 @@ ci-checks: bench ci-flow equivalence early check-floorplan check-floorplan-case 
     eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci eco2-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) build/signoff
 
 include flow/views.mk
 include flow/variant.mk

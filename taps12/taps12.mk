@@ -8,7 +8,7 @@ TAPS12_PATCHES = eco/rtl.patch eco/bench.patch eco2/rtl.patch eco2/bench.patch \
     $(wildcard taps12/rtl.patch taps12/bench.patch)
 
 .PHONY: taps12-source taps12-synth taps12-bench taps12-narrow taps12-narrow-case taps12-filter-size \
-    taps12-equivalence taps12-extraction eco2-extraction
+    taps12-equivalence taps12-extraction eco2-extraction taps12-ci
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/taps12 and take the
@@ -115,13 +115,13 @@ taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
 # the flow's SPEF and on the sign-off's, and prints the gap by clock and data path.
 define extraction_compare
 @mkdir -p $(1)
-python3 scripts/compare_extraction.py endpoints $(5)/timing/func/SS/sta.tsv $(6) $(7) > $(1)/endpoints.txt
-$(2) DATABASE=$(3) SPEF=$(4) ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/flow.rpt \
+python3 scripts/compare_extraction.py endpoints $(strip $(5))/timing/func/SS/sta.tsv $(6) $(foreach pin,$(7),'$(pin)') > $(1)/endpoints.txt
+$(2) DATABASE=$(strip $(3)) SPEF=$(strip $(4)) ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/flow.rpt \
     $(LAYOUT_CHECK) -log $(1)/flow.log scripts/extraction_paths.tcl > /dev/null || { tail -5 $(1)/flow.log; exit 1; }
-$(2) DATABASE=$(3) SPEF=$(5)/parasitics/SS.spef ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/signoff.rpt \
+$(2) DATABASE=$(strip $(3)) SPEF=$(strip $(5))/parasitics/SS.spef ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/signoff.rpt \
     $(LAYOUT_CHECK) -log $(1)/signoff.log scripts/extraction_paths.tcl > /dev/null || { tail -5 $(1)/signoff.log; exit 1; }
-python3 scripts/compare_extraction.py compare $(1)/endpoints.txt $(5)/timing/func/SS/sta.tsv $(1)/flow.rpt \
-    $(1)/signoff.rpt $(4) $(5)/parasitics/SS.spef | tee $(1)/compare.txt
+python3 scripts/compare_extraction.py compare $(1)/endpoints.txt $(strip $(5))/timing/func/SS/sta.tsv $(1)/flow.rpt \
+    $(1)/signoff.rpt $(strip $(4)) $(strip $(5))/parasitics/SS.spef | tee $(1)/compare.txt
 endef
 
 TAPS12_SIGNOFF_OUT ?= build/signoff/taps12
@@ -134,6 +134,11 @@ ECO2_SIGNOFF_OUT ?= build/signoff/eco2
 eco2-extraction:
 	$(call extraction_compare,$(ECO2)/extraction,$(ECO2_SETTINGS),$(ECO2_FLOW)/6_final.odb,\
 	    $(ECO2_FLOW)/6_final.spef,$(ECO2_SIGNOFF_OUT),0,u_input.hist_tready$$_DFF_P_/D)
+
+# CI: the sources, bench and mutants, release 1.4's netlist at its parameters, the flow to placement
+# with its checks and equivalence, the early sign-off and the floorplan and scan check
+taps12-ci: taps12-bench taps12-mutants taps12-narrow taps12-narrow-case taps12-place taps12-equivalence taps12-early \
+    taps12-check-floorplan taps12-check-floorplan-case
 
 include taps12/layout.mk
 include taps12/mutants.mk
