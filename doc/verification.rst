@@ -645,3 +645,289 @@ The other own checks of the compact derivative run on the ECO layout unchanged (
 eco2-checks``): the floorplan and scan check, scan shift through all nine chains, the
 four-state reset run on the new synthesis and the final netlist, utilization, skew, leakage
 and the Vt shares with and without the spares.
+
+Release 1.5
+-----------
+
+The bench, model and vector generator of release 1.5, the 12-tap derivative, are those of
+release 1.4 with the further patch ``taps12/bench.patch``, which make applies under
+``build/taps12`` after the patches of releases 1.1 and 1.4. The model takes the template width
+as a parameter with a default of 128 bits, so release 1.4's generator run on the patched model
+writes release 1.4's 60 case files and the vectors of ``offsets`` again byte for byte. The
+patched generator writes its cases at 12 taps and 192-bit templates, and stores both numbers in
+each case. The bench takes the revision in ``ID``, the ``TEMPLATE_DATA`` registers in use and the
+amplitude width from them, and fails on any echo with an amplitude bit above bit 35.
+
+Every run of release 1.4 stays, on the derivative with the patched model as reference. The runs
+below gain cases of the new function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it adds
+   * - ``templates``
+     - 22 template writes racing a histogram start, each with the pipeline otherwise idle. The
+       bench holds the last beat of the histogram back and lets it be taken -8 to +13 ``clk`` cycles
+       after the ring edge that samples ``TEMPLATE_WRITE``. Each new template is chosen so that
+       the first echo differs between the old template, the new one and every mixture of their
+       three memory words, so each histogram is checked as old or new whole. The old template
+       was used up to offset +2 and the new one from +3, and the run fails unless both outcomes
+       are seen at the ends of the range (design review, finding 34).
+   * - ``core_reset``
+     - Template writes sent during a core reset and released at 7 phases of ``ring_clk``, with
+       ``STATUS`` read at every ring edge from the release. The bound is taken from the
+       acknowledge at ``clk`` edge 11, after the memory writes at edges 7, 8 and 9, and each
+       release narrows the range of edges at which the acknowledge can have risen. Together
+       they give edge 11 to 11, and ``STATUS`` reads idle from the 7th or the 8th ring edge after
+       ``clk`` edge 0 (design review, finding 35).
+   * - ``extremes``
+     - A template of twelve coefficients of 0xFFFF against the twelve counts from 65,535 shots
+       whose corrected values have the largest sum. The largest reachable amplitude is
+       34,290,271,260, under 2^35, so amplitude bit 35 is never set. The generator asserts that
+       this histogram reaches 99% of 2^35.
+   * - ``random``, seeds 1 and 2
+     - Two of the six templates with every coefficient drawn at random over its 16 bits, beside
+       the four pulse templates
+   * - ``ring``
+     - ``ID`` with the revision 0x03. ``TEMPLATE_DATA4`` and ``TEMPLATE_DATA5`` written and read
+       back to back with the other four, and the probes of 0x0B and 0x0C as unknown addresses
+       moved to 0x0F and 0x10. A template packed by the bench from the revision that it reads in ``ID`` (16-bit
+       coefficients in six registers at revision 0x03), written to slot 9 and used by two
+       histograms (design review, finding 36).
+   * - ``ring_reset``
+     - All six ``TEMPLATE_DATA`` registers read after the ring reset
+   * - ``workload``, ``limits``
+     - The throughput, 520 cycles a histogram at L = 4 and at L = 1, against 544
+
+The bench, coverage and mutant steps of the sign-off command give these figures in the taps12
+configuration with the second testbench (run 020).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Both benches
+     - The design's own bench, which binds at a release
+   * - Bench
+     - 16 of 16 (the twelve runs, the instance, both clocks and the reset)
+     - 16 of 16
+   * - Lines
+     - 100% (678 of 678)
+     - 100%
+   * - Branches
+     - 99.39% (326 of 328)
+     - 98.8%
+   * - Mutants over all modules
+     - 30 of 30 caught
+     - 30 of 30
+   * - Mutants in control logic
+     - 19 of 20 caught (95.0%), 1 more proved equivalent
+     - 95.0%
+
+The twelve runs also pass on the synthesized and final netlists, 24 of 24, each from three
+random starts and from all ones.
+
+The two branches left uncovered are those of release 1.4, in the sequencer's template write
+state: the wait in ``WRITE_WAIT`` while the template request is still high, and the ``default``
+arm for unused state codes. The survivor is control mutant 102, ``TEMPLATE_LOW`` compared as 0
+in the template read enable. It adds a read of word 4t+3 at step 0, whose data is never
+captured, so no port shows it. The template store watch below kills it.
+
+Template store watch
+~~~~~~~~~~~~~~~~~~~~
+
+``tests/mutants/hpu_template_store_tb.sv`` instantiates the top-level testbench and watches the
+pins of the template store (``u_sequencer.wide.u_template.u_ram``) at every ``clk`` edge outside
+reset. Step 0 is the cycle in which the sequencer's start is high. The watch fails the run when:
+
+* the enable is unknown, or the write enable or the address is unknown while enabled
+* word 4t+3 is read or written
+* one of steps 1 to 3 has no read of word step - 1, or reads another template than step 1
+* a read falls outside steps 1 to 3
+
+A fault ends the run in ``BENCH FAIL`` through the testbench's own report. The watch reaches
+inside the design by hierarchical name, which the sign-off command's bench may not do, so it runs
+only in ``make taps12-mutants``. There mutant ``read_step_zero`` makes the change of survivor 102
+and is killed by ``workload`` with ``template store read at address 03 (template 0 word 3), a
+word that is never used``. Its reference runs are the tests of the sign-off's bench on the
+unchanged RTL, and all pass. In that target ``random`` runs at seed 1 only, and seed 2 was
+checked once by hand.
+
+Mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make taps12-mutants`` (``taps12/mutants.mk``) makes 34 mutants of the release 1.5 lines by
+``sed`` on a copy of the patched RTL, with the rules of release 1.4's mutants: one bench test
+each, killed by ``BENCH FAIL`` or a hang until the 300 s timeout, the unchanged RTL passing every
+test used, and no verdict for an edit that changes nothing. ``make -j 4 taps12-mutants`` runs four
+at once. All 34 are killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lines
+     - Mutants
+     - Killed by
+   * - Write guard
+     - Guard bound one step short, guard on the reads ahead or on the start decision left out,
+       the start's block removed or raised only from the second word, a start not held by a
+       write
+     - ``templates``
+   * - Write states and acknowledge
+     - Third word skipped, third word looping back to the first, acknowledge after the second
+       word, third cycle without a write
+     - ``workload``, ``core_reset``
+   * - Store words and addresses
+     - Read word not offset by a step, third word written at word 3, first two words both at
+       word 1, write data at a 32-bit stride, write address from the histogram's template, read
+       address from the written template, reads at steps 1 and 2 only, last read step at 2,
+       reads from step 0 (on the template store watch)
+     - ``workload``
+   * - Template capture
+     - One step late, two words only
+     - ``workload``
+   * - Ring registers
+     - Revision 0x02 and 0x07, ``TEMPLATE_DATA4`` at 0x0D and ``TEMPLATE_DATA5`` at 0x0E, both
+       unreadable or unwritable, read data swapped, a ``TEMPLATE_DATA4`` write decoded at
+       ``TEMPLATE_DATA5``'s address, ``TEMPLATE_DATA5`` reset to 1, the two new words swapped or
+       left out of the crossing
+     - ``ring``, ``ring_reset``, ``workload``
+   * - Parameters
+     - W one bit narrower, the top at 128-bit templates
+     - ``workload``
+
+The target fails unless every mutant is killed, and it was seen to fail with a mutant added
+whose edit leaves the file unchanged, which gets no verdict. As for release 1.4, the mutants
+cover only the new lines, and the released logic is left to the sign-off's draw.
+
+Release 1.4's netlist at its parameters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make taps12-narrow`` synthesizes a copy of the derivative's RTL with ``TAPS`` set to 8 and
+``TEMPLATE_BITS`` to 128 at the top, renames the template store's instance back from the
+``narrow`` generate branch and compares the netlist with release 1.4's synthesized netlist. The
+two are equal byte for byte. Its failing case, ``make taps12-narrow-case``, lengthens the write
+guard's bound by one step in the copy and must give another netlist, which it does. No
+simulation runs at these parameters, and the comparison stands for it.
+
+Second testbench
+~~~~~~~~~~~~~~~~
+
+The second testbench runs on the derivative through the ``[[extra_bench]]`` table of the taps12
+configuration, with its vectors written by the patched generator. ``offsets`` uses two equal taps
+at the centre and after it (taps 5 and 6) and writes its template through all six
+``TEMPLATE_DATA`` registers. Its three runs pass in run 020 and count for coverage and mutants,
+but not at a release. They raise the branch coverage from 98.8% to 99.39%.
+
+Layout checks
+~~~~~~~~~~~~~
+
+The floorplan and scan check and the spare check of the compact derivative are extended to the
+derivative's outline, its five ``fakeram_256x64`` macros and its 35 spare groups. The other own
+checks of the compact derivative run on its final layout unchanged: scan shift through all nine
+chains, the four-state reset run on the synthesized and final netlists, utilization, skew,
+leakage and the Vt shares with and without the spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check and result
+     - Failing case
+   * - ``taps12-check-floorplan``
+     - The floorplan at 0.541 of 17,654.63 um2 with the spares, die 194.4 x 97.2 um, and the
+       placed design. On the final layout, eight chains of 893 or 894 flops on ``clk``, one of
+       574 on ``ring_clk``, and at most 46 of the 8,347 scan enables on one ``scan_en`` net.
+     - ``taps12-check-floorplan-case`` moves ``hist_tdata[0]`` onto the south edge and turns the
+       template store from FN to N. It must report ``hist_tdata[0] is on the south side, not
+       north`` and ``u_sequencer.wide.u_template.u_ram faces its pins into 2.00 um, less than the
+       8.0 um channel``.
+   * - ``taps12-spares``
+     - 494 spare cells in 35 groups and 3 ``ring_clk`` flops, all tied, unloaded and on their
+       chains, and the spare list
+     - ``taps12-spares-case`` renames ``spare_g05_xor2`` out of the spares, unties input A of
+       ``spare_g06_nand2_0``, cuts the clock pin of ``spare_g07_flop`` and renames
+       ``spare_ring_flop_2`` out of the spares. It must report all four, and reports 7 faults,
+       the renamed cells also leaving their tie cells driving a cell that is no spare.
+
+Flow against sign-off extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make taps12-extraction`` takes the 10 worst setup endpoints of the sign-off at SS in the
+functional mode and the D pin of ``u_input.hist_tready``, and times each with the flow's timer
+twice on the final database, with the flow's SPEF and with the sign-off's
+(``scripts/extraction_paths.tcl``). ``scripts/compare_extraction.py`` prints, for each endpoint,
+the sign-off's slack, the two slacks of the flow's timer, the gap, the part of it that the
+extraction accounts for, split into launch clock, capture clock and data path, and the change of
+the data nets' wire capacitance. ``make eco2-extraction`` does the same for release 1.4's
+``hist_tready`` path alone, from release 1.4's sign-off folder, and was not run for the figures
+below. The comparison is a report, not a check. It fails only when an input or an endpoint is
+missing, and no bound applies to the gap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, run 020
+     - Sign-off
+     - Flow
+     - Flow's timer, sign-off SPEF
+     - Data path
+     - Data nets' wire C
+   * - 10 worst (``u_finalize.remainder``, filter output lanes)
+     - +24.0 to +25.8 ps
+     - +20.0 to +20.7 ps
+     - +23.3 to +25.7 ps
+     - -2.8 to -5.8 ps
+     - -7.2% to -14.2%
+   * - ``u_input.hist_tready``
+     - +124.4 ps
+     - +108.6 ps
+     - +118.5 ps
+     - -10.3 ps
+     - -14.9%
+
+On the worst endpoints the sign-off's lighter extraction gives 3.2 to 5.1 ps of the gap of 3.8
+to 5.1 ps, and the two timers differ by under 1 ps. On ``hist_tready`` the extraction gives 9.9
+ps of 15.8 ps.
+
+CI
+~~
+
+``make ci`` runs ``taps12-ci`` beside the other items and fails when it fails. ``make signoff``
+signs off the derivative after release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``taps12-bench``
+     - The lock, design, bench, coverage and mutant steps of the sign-off command in the taps12
+       configuration
+   * - ``taps12-mutants``
+     - The 34 mutants of the new lines, with the template store watch
+   * - ``taps12-narrow``, ``taps12-narrow-case``
+     - Release 1.4's netlist at its parameters, and its failing case
+   * - ``taps12-place``, ``taps12-equivalence``
+     - The flow to placement, and the placed netlist proved equal to the RTL, in two steps
+       through the synthesized netlist
+   * - ``taps12-early``
+     - The sign-off command's early checks on the placed design
+   * - ``taps12-check-floorplan``, ``taps12-check-floorplan-case``
+     - The floorplan and scan check on the floorplan and the placed design, and its failing
+       case
+
+The route and later stages, the spare check and its case, the checks of the final layout and
+the extraction comparison and the full sign-off are not in CI.
+
+Known gaps
+~~~~~~~~~~
+
+* Survivor 102 is killed only by the template store watch, outside the sign-off, so the
+  sign-off's control figure stays at 95.0%.
+* The watch names the 12-tap memory path only. At release 1.4's parameters the store sits in
+  the ``narrow`` branch, and nothing watches it.
+* The derivative's DRC in run 020 ran the deck on 40 of the die's 200 windows.
+* The SRAM views are typical only, as in the earlier releases (Vanderhoof-HPU integration,
+  section SRAM views).
