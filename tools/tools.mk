@@ -19,6 +19,10 @@ REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(LIBERTY)) --remove-
 EQUIVALENCE = eqcheck --config
 EQUIVALENCE_JOBS = tools/eqcheck_synthesis.yaml tools/eqcheck_layout.yaml
 
+# a layout with spare flops, which have no partner in the synthesized netlist, is proved against the
+# RTL directly, with the registers free as in the proof of synthesis
+EQUIVALENCE_PLACED_JOBS = tools/eqcheck_synthesis.yaml tools/eqcheck_placed.yaml
+
 # netlist simulation: Poppy in four states from X, with the cells' specify blocks off. The name
 # of the bench's top module follows the command.
 SIMULATE_NETLIST = poppy sim -nospecify --timescale 1ns/1ps --top
