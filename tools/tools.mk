@@ -39,3 +39,6 @@ ECO_LAYOUT_JOB = tools/eqcheck_eco_layout.yaml
 
 # one unit synthesized alone by gatesyn, for its size: output folder, module, parameters, sources
 SYNTHESIS_UNIT = gatesyn tools/synth_unit.tcl
+
+# the verdict line of eqcheck when it finds a difference, for the failing cases of the proofs
+EQUIVALENCE_DIFFERENCE = Verdict: NOT-EQUIVALENT
