@@ -8,7 +8,7 @@ TAPS12_PATCHES = eco/rtl.patch eco/bench.patch eco2/rtl.patch eco2/bench.patch \
     $(wildcard taps12/rtl.patch taps12/bench.patch)
 
 .PHONY: taps12-source taps12-synth taps12-bench taps12-narrow taps12-narrow-case taps12-filter-size \
-    taps12-equivalence taps12-extraction eco2-extraction taps12-ci
+    taps12-equivalence taps12-equivalence-case taps12-extraction eco2-extraction taps12-ci
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/taps12 and take the
@@ -80,32 +80,47 @@ SIGNOFF_TAPS12 = signoff run signoff/$(DESIGN)_taps12.toml
 taps12-bench: $(TAPS12)/patched
 	$(SIGNOFF_TAPS12) --only lock,design,bench,coverage,mutants --out build/signoff/taps12_bench
 
-# equivalence of the placed netlist with the derivative's RTL, in two steps as for 1.0: the RTL
-# against the synthesized netlist with the hints of synthesis, then that netlist against the placed one
+# equivalence of the placed netlist with the derivative's RTL
+# The RTL is proved against the synthesized netlist with the hints of synthesis, then against the
+# placed netlist with the same hints. The placed netlist holds spare flops that synthesis has not,
+# so it is proved against the RTL with the registers free rather than register by register
+# against synthesis.
 TAPS12_EQUIVALENCE = $(TAPS12)/equivalence
 taps12_prove = cd $$(realpath $(TAPS12_EQUIVALENCE)/$(1)) && $(EQUIVALENCE) job.yaml > run.log 2>&1 \
     || { tail -3 run.log; exit 1; }; tail -1 run.log | cut -c1-160
 
 $(TAPS12_STAMPS)/equivalence: $(TAPS12_FLOW)/2_place.odb FORCE
 	$(call stamp,$(TAPS12_RTL) $(TAPS12_SYNTH)/$(DESIGN).v $(TAPS12_FLOW)/2_place.odb flow/functional_netlist.tcl \
-	    $(EQUIVALENCE_JOBS),$(REFERENCE) $(EQUIVALENCE))
+	    $(EQUIVALENCE_PLACED_JOBS),$(REFERENCE) $(EQUIVALENCE))
 $(TAPS12_EQUIVALENCE)/pass: $(TAPS12_STAMPS)/equivalence
 	rm -rf $(TAPS12_EQUIVALENCE)
-	mkdir -p $(TAPS12_EQUIVALENCE)/synthesis/inputs $(TAPS12_EQUIVALENCE)/layout/inputs
+	mkdir -p $(TAPS12_EQUIVALENCE)/synthesis/inputs $(TAPS12_EQUIVALENCE)/placed/inputs
 	$(REFERENCE) -o $(TAPS12_EQUIVALENCE)/synthesis/inputs/reference.v $(TAPS12_RTL) > $(TAPS12_EQUIVALENCE)/reference.log 2>&1
 	cp -r $(TAPS12_SYNTH)/hints $(TAPS12_EQUIVALENCE)/synthesis/inputs/hints
 	$(call variant_stage,TAPS12,functional_synthesis,flow/functional_netlist.tcl,\
 	    NETLIST=$(TAPS12_SYNTH)/$(DESIGN).v FUNCTIONAL=$(TAPS12_EQUIVALENCE)/synthesis/inputs/synthesized.v)
 	$(call variant_stage,TAPS12,functional_place,flow/functional_netlist.tcl,\
-	    NETLIST=$(TAPS12_FLOW)/2_place.odb FUNCTIONAL=$(TAPS12_EQUIVALENCE)/layout/inputs/placed.v)
-	cp $(TAPS12_EQUIVALENCE)/synthesis/inputs/synthesized.v $(TAPS12_EQUIVALENCE)/layout/inputs/
-	@for job in $(EQUIVALENCE_JOBS); do \
+	    NETLIST=$(TAPS12_FLOW)/2_place.odb FUNCTIONAL=$(TAPS12_EQUIVALENCE)/placed/inputs/placed.v)
+	cp -r $(TAPS12_EQUIVALENCE)/synthesis/inputs/reference.v $(TAPS12_EQUIVALENCE)/synthesis/inputs/reference.v.boxes \
+	    $(TAPS12_EQUIVALENCE)/synthesis/inputs/hints $(TAPS12_EQUIVALENCE)/placed/inputs/
+	@for job in $(EQUIVALENCE_PLACED_JOBS); do \
 	    step=$$(basename $$job .yaml | sed 's/.*_//'); \
 	    $(call job_file,$$job,$(TAPS12_EQUIVALENCE)/$$step/job.yaml); \
 	done
 	$(call taps12_prove,synthesis)
-	$(call taps12_prove,layout)
+	$(call taps12_prove,placed)
 	@touch $@
+
+# the same proof with one AND2 of the placed netlist made an OR2 must find a difference
+taps12-equivalence-case: $(TAPS12_EQUIVALENCE)/pass
+	rm -rf $(TAPS12_EQUIVALENCE)/case
+	cp -r $(TAPS12_EQUIVALENCE)/placed $(TAPS12_EQUIVALENCE)/case
+	rm -f $(TAPS12_EQUIVALENCE)/case/run.log $(TAPS12_EQUIVALENCE)/case/report.json
+	line=$$(grep -n "^ AND2x2_ASAP7_75t_R " $(TAPS12_EQUIVALENCE)/case/inputs/placed.v | sed -n 100p | cut -d: -f1); \
+	    test -n "$$line" && sed -i "$${line}s/ AND2x2_ASAP7_75t_R / OR2x2_ASAP7_75t_R /" $(TAPS12_EQUIVALENCE)/case/inputs/placed.v
+	! cmp -s $(TAPS12_EQUIVALENCE)/case/inputs/placed.v $(TAPS12_EQUIVALENCE)/placed/inputs/placed.v
+	cd $$(realpath $(TAPS12_EQUIVALENCE)/case) && ! $(EQUIVALENCE) job.yaml > run.log 2>&1
+	grep "$(EQUIVALENCE_DIFFERENCE)" $(TAPS12_EQUIVALENCE)/case/run.log | cut -c1-160
 
 taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
 
@@ -137,7 +152,8 @@ eco2-extraction:
 
 # CI: the sources, bench and mutants, release 1.4's netlist at its parameters, the flow to placement
 # with its checks and equivalence, the early sign-off and the floorplan and scan check
-taps12-ci: taps12-bench taps12-mutants taps12-narrow taps12-narrow-case taps12-place taps12-equivalence taps12-early \
+taps12-ci: taps12-bench taps12-mutants taps12-narrow taps12-narrow-case taps12-place taps12-equivalence \
+    taps12-equivalence-case taps12-early \
     taps12-check-floorplan taps12-check-floorplan-case
 
 include taps12/layout.mk
