@@ -390,3 +390,78 @@ a reset, were checked in that review and found sound.
        list is empty and the rtl list has no point in ``u_input`` or ``u_ring``, but it differs
        from the compact's in 19 points of ``u_peak`` and ``u_pileup``, so the lists are not
        equal.
+
+
+Release 1.5
+-----------
+
+The plan of release 1.5, the 12-tap derivative with 192-bit templates in a 256x64 template store,
+was reviewed in the same way before design work, against the requirements, the whole plan, the
+released RTL and patches, the bench, the interface and the run records. Its findings are numbered
+34 to 37. The macro area, the SRAM row, the cell estimate, the sum widths, the outline, the
+bands, the pin counts, the IR forecast, the stage budget and the throughput were recomputed in
+that review and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - A three-word template write meets the template reads. Release 1.4's guard keeps a write off
+       steps 0 and 1 and off the start cycle, which suits two reads and a two-cycle write. With
+       reads at steps 1 to 3, a write seen at step 2 writes at steps 3 to 5, so the third read
+       is lost and coefficients 8 to 11 come from the store's output after a write. A write that
+       begins in cycle c while idle, with a start at c+1, puts step 1 on its third word.
+     - high
+     - The writes and the reads never share a cycle. No write begins from the cycle that decides
+       a start to step 2, and a start waits while a write is in its three cycles, at most three
+       cycles.
+     - ``templates``: 22 template writes racing a start, the histogram's last beat from 8 cycles
+       before to 13 cycles after the ring edge that samples ``TEMPLATE_WRITE``, each histogram
+       checked to use the old or the new template whole (old up to offset 2, new from offset 3).
+       A write requested from the start cycle to step 3 waits for step 4, and a write one cycle
+       before a start delays the start. The template-store watch bench
+       (``tests/mutants/hpu_template_store_tb.sv``) checks the store's pins in every cycle and kills
+       the sign-off's control survivor 102, an extra read at step 0 that no port shows. The
+       sign-off cannot take that bench, because it probes inside the design, so its control
+       score stays at 95.0%. ``make taps12-mutants`` kills 34 of 34 mutants.
+   * - 35
+     - The rewrite after a core reset overruns the ``STATUS`` window. Release 1.4 writes a pending
+       template at ``clk`` edges 7 and 8 and acknowledges at edge 10, inside one ring period. A
+       third word at edge 9 moves the acknowledge to edge 11, 10,351 ps after edge 0, so with
+       ring edges 0.2, 10.2 and 20.2 ns after edge 0 ``STATUS`` still reads busy at the seventh
+       ring edge, and the bench's bound of ten ``clk`` periods fails.
+     - medium
+     - The interface gives the derivative's write edges, acknowledge edge and ``STATUS`` window
+       (section 12-tap derivative), and the bench takes its bound from the acknowledge at edge
+       11.
+     - ``core_reset`` at 941 ps, over 7 ring phases. The bench measures the acknowledge at ``clk``
+       edge 11, and ``STATUS`` reads idle from the seventh or the eighth ring edge. The writes at
+       edges 7, 8 and 9 were seen once by a probe on the store's pins outside the bench and are
+       not checked in every run.
+   * - 36
+     - ``ID`` cannot tell the derivative from a 12-tap build of release 1.4. That build reads
+       {0x48, 0x0C, ``NODE_ID``, 0x02} with W = 10 and four staging registers. Firmware that
+       packs 10-bit coefficients into four registers of the derivative writes a template that
+       mixes neighbouring coefficients, and no status shows it.
+     - medium
+     - The derivative's revision byte is 0x03, and the interface gives the template format and
+       W by revision (section 12-tap derivative, table Template format by revision).
+     - ``ring``: the bench reads ``ID`` (0x480C1103) and packs and writes a template by the
+       interface's rule for the revision read. It runs on the derivative only, so the rule is
+       exercised for revision 0x03.
+   * - 37
+     - The placement gate of 10% slack cannot be met. The filter lanes placed at +42.8, +11.9 and
+       +22.5 ps at 941 ps (runs 001, 007 and 015) against 94 ps. At 12 taps W stays 16 with four
+       taps a group, and the one-cycle running-sum loop cannot take a stage. Leakage recovery
+       stops at its margin, so the stated reason for the gate does not hold (finding 23).
+     - medium
+     - Detailed routing starts only with placed worst slack at or above zero, SLVT under 20% and
+       no global-route overflow. A filter pipeline stage is the lever when that fails.
+     - Trial record (run 020): placed worst slack +12.08 ps in the filter output lanes, slack by
+       unit and port path, SLVT 14.8%, no overflow after global routing. No stage was needed.

@@ -1413,8 +1413,10 @@ On the whole design the sign-off reads a setup slack in ``func`` of +22.6 ps at 
 +9.3 ps, against +24.5 ps of setup at SS (in the filter output lanes) and +25.3, +14.4 and +9.3
 ps of hold in release 1.3 (run 018). The ``shift`` mode keeps +544.5 ps of setup at SS. The flow's
 own extraction reads ``hist_tready`` at +11.0 ps, 11.6 ps under the sign-off's figure, where in
-release 1.3 it read the worst path 4.5 ps under the sign-off's. The cause of the wider gap was not
-looked into. The new flop's data comes from the
+release 1.3 it read the worst path 4.5 ps under the sign-off's. Those two figures are of
+different endpoints. On ``hist_tready`` release 1.3 has the same gap, 11.5 ps, most of it from the
+extraction, and the 4.5 ps was that of its worst path in the filter output lanes (section Release
+1.5: 12-tap derivative, Flow and sign-off extraction). The new flop's data comes from the
 ``hist_tdata[15:12]`` pins and is tapped at the D inputs of the beat register's bits 15:12, after
 the cells that give those bits their input hold delay, so that the same cells hold the new flop
 (+63.5 ps at FF).
@@ -1447,3 +1449,585 @@ NAND2, 42 NOR2, 22 AOI22, 21 OAI22 and 21 XOR2, and 25 flops, 22 in ``clk`` and 
 ``ring_clk``. Groups 16 and 20 are the only groups in the histogram channel, so a later fix in
 the input unit that needs more than they have left reaches group 10 in the bus band, 40 um south
 of group 20.
+
+Release 1.5: 12-tap derivative
+------------------------------
+
+The long-range channel of the next sensor module fires longer laser pulses, which a 128-bit
+template cannot match at full precision, whether as 8 taps of 16 bits or as 12 taps of 10 bits.
+Release 1.5 is the function of release 1.4 with 12 coefficients of 16 bits, 192 bits a template.
+The template store becomes a fakeram_256x64, the banks' macro, because no smaller SRAM of the kit
+holds 192 words of 64 bits, so the block has five equal macros. The derivative is a new
+implementation from its own synthesis at 941 ps, in its own 2:1 outline at 54%, with the ports of
+release 1.4 on the same edges and in the same order. Releases 1.0 to 1.4 stay as they are. Its
+files are under ``taps12/``, its stages run under ``build/taps12``, and it is signed off in its
+own configuration, ``vanderhoof_hpu_taps12``. The registers, the template memory, ``ID`` and the
+reset edges that firmware sees are given in the Vanderhoof-HPU interface document (section
+12-tap derivative).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4
+     - Release 1.5
+   * - Function
+     - Release 1.1 with the zone range check
+     - Release 1.4's with ``TAPS`` = 12 and 16-bit coefficients. Every unit after the filter
+       takes the wider sums.
+   * - RTL, model, bench
+     - ``rtl/`` with ``eco/rtl.patch`` and ``eco2/rtl.patch``, ``tb/`` with ``eco/bench.patch``
+       and ``eco2/bench.patch``
+     - The same, then ``taps12/rtl.patch`` and ``taps12/bench.patch``, applied after the patches
+       of ``eco/`` and ``eco2/`` to a copy under ``build/taps12`` by ``make taps12-source``,
+       which also generates the vectors again. The locked files do not change.
+   * - Parameters
+     - ``TAPS`` = 8 with a fixed template of 128 bits, W = 16, A = 35
+     - ``TAPS`` = 12, ``TEMPLATE_BITS`` = 192, W = min(16, floor(``TEMPLATE_BITS``/``TAPS``)) = 16,
+       A = 16 + W + ceil(log2 ``TAPS``) = 36
+   * - Template store
+     - ``sram_128x64`` (fakeram7_128x64, 16.72 x 21.6 um), template t at words 2t and 2t+1
+     - ``sram_256x64`` (fakeram_256x64, 16.72 x 42.0 um), template t at words 4t to 4t+2, word
+       4t+3 never used
+   * - Ring registers
+     - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA3``
+     - ``TEMPLATE_DATA0`` to ``TEMPLATE_DATA5``, the two new ones at 0x0B and 0x0C
+   * - ``ID``
+     - {0x48, 0x08, ``NODE_ID``, 0x02}
+     - {0x48, 0x0C, ``NODE_ID``, 0x03}. The revision tells firmware the template format (design
+       review, finding 36).
+   * - Template reads and writes in the sequencer
+     - Reads at steps 1 and 2. A two-cycle write is not begun in the cycle that decides a start
+       nor at steps 0 and 1.
+     - Reads at steps 1 to 3, captured at steps 2 to 4, first pair at step 5 as before. A
+       three-cycle write is not begun in the cycle that decides a start nor at steps 0 to 2,
+       and a start waits while a write is in its three cycles (design review, finding 34).
+   * - Template rewritten after a core reset
+     - Words at ``clk`` edges 7 and 8, acknowledge at edge 10
+     - Words at edges 7, 8 and 9, acknowledge at edge 11 (design review, finding 35)
+   * - Echo beat
+     - Amplitude of 35 bits in the 40-bit field
+     - Amplitude of 36 bits, layout unchanged
+   * - Throughput
+     - 520 cycles a histogram
+     - 520 cycles a histogram without template writes
+   * - Clocks, modes, port budgets
+     - As in 1.0
+     - As in 1.0
+   * - Vt mix, IR drop, layers
+     - As in 1.0
+     - As in 1.0, with 3 mW for each of the five SRAMs in the IR check
+   * - Spare cells
+     - 308 of the compact derivative's 326 left
+     - 35 groups and three ``ring_clk`` flops, 494 cells
+   * - Pins
+     - Edges, order and positions of release 1.3
+     - The same edges and order, at new positions
+   * - Outline
+     - 160.380 x 80.190 um, 68% on the floorplan
+     - 194.400 x 97.200 um, 54% on the floorplan
+
+RTL
+~~~
+
+The patch makes the template width a parameter, ``TEMPLATE_BITS``, of the top and of every unit
+that carries the template or the sums, and W follows from it and ``TAPS``. The sequencer picks
+its template store in a generate branch. Above two words a template it has the 256x64 store
+(``u_sequencer.wide.u_template.u_ram``) with a third write state, and otherwise the 128x64 store
+and the logic of release 1.4 (``u_sequencer.narrow.u_template.u_ram``). The ring node gains
+``TEMPLATE_DATA4`` and ``TEMPLATE_DATA5`` only in its wide branch, and its revision is 0x03 there
+and 0x02 otherwise. The other units take the wider coefficients and sums from W and A.
+
+At release 1.4's parameters (``TAPS`` = 8, ``TEMPLATE_BITS`` = 128) the patched RTL synthesizes
+to release 1.4's netlist byte for byte, but for the template store's instance name, which gains
+the name of the generate branch. ``make taps12-narrow`` synthesizes the patched RTL at those
+parameters, renames the instance back and compares the two files. Its failing case, ``make
+taps12-narrow-case``, makes the write guard's bound one step longer and must give another
+netlist. A first synthesis at 12 taps, before the ring node and the sequencer were written so
+that the narrow branch keeps release 1.4's logic, had 35,053 cells.
+
+Sizing
+~~~~~~
+
+The filter alone was synthesized at both sizes with the full flow's libraries, barred cells and
+register policy at 941 ps (``make taps12-filter-size``), and the whole design at 12 taps by the
+flow's synthesis (``make taps12-synth``). The 8-tap design is release 1.4's netlist from the
+same synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8 taps, W = 16
+     - 12 taps, W = 16
+     - Ratio
+   * - Filter alone, cells
+     - 11,763
+     - 17,096
+     - 1.45
+   * - Filter alone, registers
+     - 1,450
+     - 2,099
+     - 1.45
+   * - Filter alone, cell area
+     - 1,741.5 um2
+     - 2,544.7 um2
+     - 1.46
+   * - Design at synthesis, cells, macros included
+     - 28,385
+     - 35,204
+     - 1.24
+   * - Design at synthesis, registers
+     - 6,747
+     - 7,689
+     - 1.14
+   * - Design at synthesis, standard-cell area
+     - 4,416.2 um2
+     - 5,419.2 um2
+     - 1.23
+
+The synthesis reports 7,512.1 and 8,859.0 um2 for the two designs, which include the library
+area of the macros (3,095.9 and 3,439.9 um2). The standard-cell area above leaves it out.
+
+The estimate for this release scaled the 8-tap filter of section Sizing, 13,419 cells, by 1.45
+for 24 multipliers in place of 16, three groups of four products a lane and wider sums. It put
+the filter at about 19,500 cells, and the design at about 34,500 at synthesis and 39,000 placed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Estimate
+     - Measured
+   * - Filter at 12 taps
+     - About 19,500
+     - 17,096
+   * - Design at synthesis
+     - About 34,500
+     - 35,204
+   * - Design placed, spares included
+     - About 39,000
+     - 38,196, of which 494 spares
+   * - Design at the end of the first full pass
+     -
+     - 39,651
+
+The scaling of x1.45 held, but its base was high. The 13,419 cells of section Sizing came from an
+older synthesis, and the 8-tap filter now synthesizes to 11,763. The whole 8-tap design comes to
+nearly the same total as then (28,385 against 28,397), so the design estimate held within 2% at
+synthesis and at placement. The locked cells limit of 80,000 is twice the estimate. The
+sign-off's size check reads "the design has 35188 of the 80000 cells planned".
+
+Outline
+~~~~~~~
+
+The outline is derived as in section Floorplan, from the derivative's own synthesized netlist
+after the scan swap. The cells count 5,979.4 um2 with every DFFHQN at the area of its SDFH twin.
+The spare groups that the core's 20 um grid holds add 53.7 um2, and since the group count
+depends on the core, the two are solved in turn until the count repeats (35 groups). The five
+macros add 3,511.2 um2. At 54% these ask for a core of 17,675 um2, which rounds to 344 rows and
+3,520 sites. The core top at y = 95.040 um lies on an M4 track, so the margins stay equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Forecast
+     - Derived (run 020)
+   * - Core
+     - About 18,000 um2
+     - 190.080 x 92.880 um, 17,654.63 um2
+   * - Die
+     - About 196.5 x 98.2 um, 19,300 um2
+     - 194.400 x 97.200 um, 18,895.68 um2
+   * - Margins
+     - 2.16 um
+     - 2.16 um on every side
+   * - Cells and macros in the core, floorplan
+     - 54%
+     - 54.1%
+   * - Cells and macros in the core, end of the first full pass
+     -
+     - 56.2% (project's check), 56.6% (sign-off)
+
+The forecast let the cells grow by about 1,300 um2 over release 1.1's 4,895.2 um2. They grew by
+1,084 um2, so the die came out 2.1% under the forecast.
+
+Floorplan
+~~~~~~~~~
+
+The bands of 1.0 stay in their order from north to south, because the data flow has not
+changed. The SRAM row hangs from the top of the core and is packed to the west: bank 0 (MY), an
+8 um pin channel, bank 1 (R0), the histogram channel under the ``hist_*`` pins, bank 2 (MY), an
+8 um channel, bank 3 (R0), a halo, and the template store (MY), now as tall as the banks, with
+its pins facing east. The row ends at x = 120.6 um, and the room east of it, 71.6 x 42.0 um,
+holds the filter's coefficient registers and multipliers (mean x = 150 um for the filter's
+registers in the final layout).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Contents
+     - Density placed
+     - Density final
+   * - North, y 51.0 to 95.0 um
+     - The SRAM row, input stage and pile-up corrector in the histogram channel, sequencer by the
+       template store, the filter east of the row
+     - 45.5%
+     - 45.9%
+   * - Bus band, y 34.8 to 51.0 um
+     - The three image-bus stages in their fences, the pile-up corrector in the west half and
+       the filter's adder trees in the east half
+     - 34.7%
+     - 36.9%
+   * - South, y 2.2 to 34.8 um
+     - From west to east the echo FIFO, the finalizer and peak search, the background estimator
+       and the ring node. ``clk``, reset and test pins at mid-south.
+     - 47.8%
+     - 48.6%
+
+Each image-bus stage's 257 flops and its clock gate, 258 cells with 93.9 um2, sit in a fence of
+11.6 um across the band (y 34.830 to 51.030 um): stage 1 at x 6.160 to 17.770 um, stage 2 at
+91.422 to 103.032 um and stage 3 at 176.630 to 188.240 um. Their flops placed at mean x = 11.5,
+96.9 and 181.9 um. As in release 1.3, partial blockages outside the fences let global placement
+fill the band to 60% at most, and they are removed after global placement. The band stays well
+under the 52% of release 1.1. The placement density is 0.62.
+
+The south band's units lie in the order of release 1.3, with mean register positions in the final
+layout at x = 13 um for the echo FIFO, 49 and 58 um for the finalizer and the peak search, and 93
+um for the background estimator. The ring node's registers lie at mean x = 129 um rather than by
+its pins at x = 166 to 191 um. The ring node is left unguided, because its ports have budgets of 5
+ns, and its paths placed at +185.7 ps.
+
+The spare groups stand on the grid of 20 um as in release 1.3, 35 groups of the same 14 cells,
+with three ``ring_clk`` spare flops and their tie cell by the ring node at x = 132 to 134 um.
+The 494 spare cells take 53.7 um2.
+
+Power grid
+~~~~~~~~~~
+
+The grid keeps the structure of release 1.3: M1 and M2 rails, M5 straps every 5.4 um and every
+2.7 um in the bus band (69 extra straps, 6,312 vias and 2,104 via patches), M6 straps outside
+the band, M7 where vias to M8 land, M8 and M9 straps every 10.8 um with the supply pins on M9.
+M5 straps cross the M4 supply pins of every macro, the template store included. The sign-off
+feeds 18 M9 straps a rail, each at y = 23.6 and 73.6 um.
+
+The forecast took the method of release 1.3. The SRAM power stays where it is and the sign-off
+adds 3 mW for each of the five macros to what their views give. The cells' power was expected to
+grow by about a quarter over release 1.1's 10 mW, spread over 14,143 um2 of rows in place of
+11,758 um2, a current density 1.04 times that of 1.1. The grid of 1.1 would then give about
+1.64% x 1.04 = 1.7%, under the 1.8% aimed at, before the band straps lower the bus band. The
+sign-off's IR check on the first routed layout (run 020), read by band with
+``scripts/ir_by_band.py``, gave at most 1.45%:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - VDD, worst (mean)
+     - VSS, worst (mean)
+   * - North
+     - 1.12% (0.19%)
+     - 1.45% (0.42%)
+   * - Bus band
+     - 0.70% (0.40%)
+     - 0.94% (0.59%)
+   * - South
+     - 0.65% (0.22%)
+     - 0.81% (0.18%)
+
+The worst point is on VSS at (21.5, 94.5) um, at the top of the pin channel between banks 0 and 1,
+21 um north of the nearer row of feed points. The bus band, where releases 1.2 and 1.3 peaked, is
+at 0.94%. The cells drew about 11.3 mW of the 41.3 mW at TT, 13% more than in release 1.1 rather
+than a quarter.
+
+Timing
+~~~~~~
+
+The gate of finding 37 of the design review decides detailed routing: placed worst setup slack at
+or above zero at SS with scan flops, clock gates, 5% OCV and 28 ps of uncertainty, SLVT under 20%
+of the cells, and no global-route overflow. The placed trial of run 020 met it, with a worst slack
+of +12.08 ps and no negative slack, a worst hold slack of +17.58 ps, and SLVT on 14.8% of the
+cells. Worst setup slack at SS in ``func`` (``make taps12-units``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit or port path
+     - Placed (run 020)
+     - Endpoints within 60 ps
+   * - Filter output lanes
+     - +12.1 ps
+     - 162
+   * - Pile-up, other (running sum)
+     - +27.1 ps
+     - 1
+   * - Pile-up divider stages
+     - +34.9 ps
+     - 5
+   * - Finalizer divider
+     - +40.2 ps
+     - 4
+   * - Peak search
+     - +80.6 ps
+     - 0
+   * - Finalizer, other
+     - +95.7 ps
+     - 0
+   * - Background
+     - +122.5 ps
+     - 0
+   * - Input buffer
+     - +146.1 ps
+     - 0
+   * - Echo FIFO
+     - +166.2 ps
+     - 0
+   * - Clock-gate enables
+     - +179.8 ps
+     - 0
+   * - Ring node and crossings
+     - +185.7 ps
+     - 0
+   * - Sequencer
+     - +216.0 ps
+     - 0
+   * - SRAM inputs
+     - +262.3 ps
+     - 0
+   * - Image bus
+     - +364.2 ps
+     - 0
+   * - Filter, other
+     - +381.7 ps
+     - 0
+   * - ``hist_tdata``, ``hist_tvalid``, ``hist_tlast`` in
+     - +291.2 ps
+     -
+   * - ``hist_tready`` out
+     - +325.7 ps
+     -
+   * - ``echo_tready`` in
+     - +166.2 ps
+     -
+   * - ``echo_tdata``, ``echo_tuser``, ``echo_tvalid``, ``echo_tlast`` out
+     - +361.2 ps
+     -
+   * - ``img_in_*`` in
+     - +345.1 ps
+     -
+   * - ``img_out_*`` out
+     - +277.0 ps
+     -
+
+The worst placed path runs from ``u_filter.window[100]`` to ``u_filter.output_lane[1].low[143]``
+through a 16 x 8 partial product, 26 cells, arriving at 878.0 ps against 890.1 ps required. The
+placed cells were 14.8% SLVT, 23.4% LVT and 61.8% RVT of 38,196 (15.0%, 23.7% and 61.3% without
+the spares).
+
+Global routing ended with no overflow. Its first pass left 3,807 tracks over capacity, which
+three more iterations cleared. The router used 20.6% of its tracks (M2 18.9%, M3 20.6%, M4
+33.7%, M5 10.3%, M6 31.8%, M7 9.4%), and its tightest area, at (73.0, 58.1) to (75.2, 60.4) um,
+is at 92%. Read from the guides by band (``make taps12-congestion``), the mean demand on M4 and
+M6 is 60.8% and 61.1% in the bus band, 17.9% and 18.8% in the north band, and 36.8% and 21.0% in
+the south band, each under the compact derivative's.
+
+Pipeline stages
+~~~~~~~~~~~~~~~
+
+No pipeline stage was added. The gate held with the filter lanes at +12.1 ps placed, and the
+sign-off's worst path at SS lies in the finalizer's divider (``u_finalize.remainder[31]``, +24.0
+ps), not in the filter. The filter's window is therefore the one that the 12 taps give with the
+plan's gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 8 taps
+     - 12 taps
+   * - C = floor((``TAPS`` - 1)/2)
+     - 3
+     - 5
+   * - Lead, LEAD = (``TAPS`` - C)/2, pairs
+     - 2
+     - 3
+   * - Window, SPAN = 2 LEAD + 2 + C, bins
+     - 9
+     - 13
+   * - Latency, DEPTH = LEAD + 3, cycles
+     - 5
+     - 6
+
+The gap of G = 8 cycles flushes the lead of three pairs, so the throughput stays at 520 cycles a
+histogram, which the bench measured at L = 1 and L = 4.
+
+First full pass
+~~~~~~~~~~~~~~~
+
+Run 020 took the placed trial through the clock tree, routing, fill and leakage recovery to the
+GDS, with the layout scripts of commit ``445eb8a``. Worst slack in the flow's own extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold at SS
+     - Setup at FF
+     - Hold at FF
+     - ``shift`` setup at SS
+   * - After routing
+     - +25.40 ps
+     - +25.97 ps
+     - +296.59 ps
+     - +10.21 ps
+     - +503.62 ps
+   * - Final, before leakage recovery
+     - +34.75 ps
+     - +24.15 ps
+     -
+     - +8.53 ps
+     -
+   * - Final, after leakage recovery
+     - +20.00 ps
+     -
+     -
+     - +8.53 ps
+     -
+
+Detailed routing left no violation and no antenna violation, and the clock skew at SS is 27.2
+ps. Leakage recovery returned 4,473 LVT and 2,587 SLVT cells to RVT, and the standard-cell
+leakage at TT went from 63.97 to 44.94 uW. The Vt shares are 7.4% SLVT, 11.8% LVT and 80.8% RVT
+without the spares, the figure against the limit, and 7.3%, 11.7% and 81.0% with them. The
+eight ``clk`` chains hold 893 or 894 flops and the ``ring_clk`` chain 574, and no ``scan_en``
+net drives more than 46 enables. The project's own checks (``make taps12-checks``) all pass,
+and the failing cases ``taps12-check-floorplan-case`` (a histogram pin moved south and the
+template store turned) and ``taps12-spares-case`` (four spoiled spares) fail as they must. The
+stages from floorplan to placement took 56 s, the clock tree 40 s, routing 45 s, the finish 17 s,
+leakage recovery 371 s and the GDS 45 s.
+
+The sign-off (``signoff run signoff/vanderhoof_hpu_taps12.toml``, 1,411 s, on the final DEF
+with sha256 ``3435ba5a``) ended in "SIGNOFF FAIL vanderhoof_hpu_taps12 (not signed off): 27 passed; failed:
+frozen, electrical, record; not applicable: antenna, rebuilt, levels, faults".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Class
+     - Cause
+     - Action
+   * - ``frozen``
+     - Configuration
+     - ERROR. The check could not read release 1.4's final DEF, because fakeram7_128x64 was
+       not listed as a macro.
+     - The configuration lists it. Run again with ``--only frozen,macros``, ``frozen`` passes
+       (2 of 2, ports and pin order kept) and ``macros`` 7 of 7.
+   * - ``electrical``
+     - Design
+     - Max slew at SS of 0.329 ns on 7 ``scan_en`` pins against 0.32 ns, in ``func`` and
+       ``shift``, worst at ``u_pileup.stage_first[6]$_DFF_P_/SE`` (0.329 ns) and
+       ``clockgate$_450/SE`` (0.3273 ns). The ``scan_en`` tree's buffers are kept from setup
+       repair, as in release 1.3.
+     - On the pending list, to be closed before the release
+   * - ``record``
+     - Record
+     - No row yet in ``runs/signoff.csv`` for the new configuration
+     - Recorded with ``--record`` in the next run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Run 020
+   * - Setup in ``func``, SS, TT, FF
+     - +24.0, +249.7, +309.9 ps, worst at ``u_finalize.remainder[31]``
+   * - Setup in ``shift``, SS, TT, FF
+     - +517.1, +646.2, +719.0 ps
+   * - Hold in ``func``, SS, TT, FF
+     - +23.8, +14.3, +8.2 ps
+   * - Clock skew, port skew
+     - 21.4 ps, 12.1 ps
+   * - Power at TT
+     - 41.316 mW, of which SRAMs 29.975 mW and leakage 0.702 mW
+   * - Static IR drop
+     - 1.449% (10.1 mV)
+   * - DRC
+     - 0 violations in the 40 of 200 windows checked
+   * - LVS, equivalence, RTL, gate simulation
+     - Pass, pass, pass, 24 of 24
+   * - Bench
+     - 520 cycles a histogram (L = 1 and L = 4 also 520), 100% lines and 99.39% branches
+       covered, mutants 100%, control 95.0%
+   * - Cells
+     - 35,199 synthesized, 39,651 placed, 6,417 um2, 56.6% of the core
+   * - Wire length, timed endpoints
+     - 274,329 um, 41,976
+
+Flow and sign-off extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow's final figures are set with its own extraction, so closure needs to know how far the
+sign-off reads from them. ``make taps12-extraction`` times the sign-off's ten worst setup
+endpoints at SS in ``func``, and ``u_input.hist_tready``, with the flow's timer on the flow's SPEF
+and on the sign-off's, and splits the gap into launch clock, capture clock and data path. The same
+comparison was made for ``hist_tready`` on releases 1.4 and 1.3 from run 019's folders (``make
+eco2-extraction`` for release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - Sign-off
+     - Flow
+     - Flow timer, sign-off SPEF
+     - Gap
+     - Of it, extraction
+   * - Ten worst, release 1.5
+     -
+     -
+     -
+     - +3.8 to +5.1 ps
+     - +3.2 to +5.1 ps
+   * - ``hist_tready``, release 1.5
+     - +124.4 ps
+     - +108.6 ps
+     - +118.5 ps
+     - +15.8 ps
+     - +9.9 ps
+   * - ``hist_tready``, release 1.4
+     - +22.6 ps
+     - +10.9 ps
+     - +22.1 ps
+     - +11.6 ps
+     - +11.2 ps
+   * - ``hist_tready``, release 1.3
+     - +56.4 ps
+     - +44.9 ps
+     - +55.8 ps
+     - +11.5 ps
+     - +10.8 ps
+
+On the ten worst endpoints the launch and capture clocks agree within 3.4 ps, and the sign-off's
+extraction gives the data nets 7 to 14% less wire capacitance. Three gaps exceed 10 ps, all on
+``hist_tready``. In release 1.4 the extraction gives 11.2 ps of the 11.6 ps, over 15 data nets
+with 6.4% less wire capacitance, each stage 0.5 to 1.3 ps faster, and the clock paths agree
+within 0.1 ps. In release 1.3 it gives 10.8 ps of 11.5 ps, over 18 nets with 13.6% less. In
+release 1.5 it gives 9.9 ps, over 15 nets with 14.9% less, and the timers differ by the other
+5.9 ps. There the launch and capture clocks share five buffers, among them a leaf buffer that
+drives a level-4 buffer, and the flow's timer removes 34.7 ps of reconvergence pessimism. The
+5.9 ps was not traced further.
+
+Release 1.3 therefore had the same gap on ``hist_tready``. The 4.5 ps quoted for it in section
+Release 1.4 was the gap on the worst path of that design, in the filter output lanes, which is
+another endpoint. The gap grows with the number of stages of slow (RVT) cells with short nets on a
+path, since the sign-off's extraction gives those nets 6 to 15% less wire capacitance. The flow's
+extraction is the pessimistic one on every path compared.
+
+RTL freeze
+~~~~~~~~~~
+
+The derivative's RTL, ``taps12/rtl.patch``, is frozen at commit ``3659c62``, the RTL of run 020.
+From the freeze on, a change to it needs a reason from a report, a review or a failing test.
