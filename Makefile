@@ -16,7 +16,7 @@ STAMPS = build/stamps
 COMMON = flow/settings.tcl flow/load.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
 LATE = flow/shift_mode.tcl flow/report_scenes.tcl
 
-.PHONY: all ci ci-checks bench ci-flow synth floorplan place checks equivalence early check-floorplan \
+.PHONY: all ci ci-checks ci-grade2 ci-releases bench ci-flow synth floorplan place checks equivalence early check-floorplan \
     check-floorplan-case signoff cts route finish gds picture leakage clean FORCE
 .DELETE_ON_ERROR:
 
@@ -26,8 +26,10 @@ all: place
 # A stamp holds the hash of a stage's inputs and command line, and is rewritten only when that
 # hash changes. Stages depend on their stamps alone, so they rerun on changed content, not on
 # touched files.
-stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new; \
-    if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+# The new hash is written under a name of the shell's own, so that make runs side by side can
+# check one stamp at once.
+stamp = @mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new.$$$$; \
+    if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # synthesis
 $(STAMPS)/synth: FORCE
@@ -200,21 +202,33 @@ picture: $(PICTURE_DEF)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# The mutant proofs read only the grade's patched sources and run on one core each, and the
-# 12-tap derivative's items read only its own build folder and release 1.4's synthesized netlist,
-# so both run beside the rest of CI and are waited for at its end.
-ci: grade2-source taps12-source eco2-synth
-	@mkdir -p $(FORMAL)
+# CI runs in five streams side by side: the mutant proofs, speed grade 2, releases 1.1, 1.3 and 1.4,
+# the 12-tap derivative, and release 1.0 in the foreground. The sources and syntheses that two
+# streams read are made first, so that each stream only builds in its own folders.
+CI_LOGS = build/ci
+CI_STREAMS = ci-grade2 ci-releases taps12-ci
+
+ci: grade2-source taps12-source eco1-synth eco2-synth
+	@mkdir -p $(FORMAL) $(CI_LOGS)
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE= > $(FORMAL)/mutant_proofs.log 2>&1 & proofs=$$!; \
-	$(MAKE) --no-print-directory taps12-ci > $(TAPS12)/ci.log 2>&1 & derivative=$$!; \
+	pids=; for stream in $(CI_STREAMS); do \
+	    $(MAKE) --no-print-directory $$stream > $(CI_LOGS)/$$stream.log 2>&1 & pids="$$pids $$!"; \
+	done; \
 	$(MAKE) --no-print-directory ci-checks; status=$$?; \
-	wait $$derivative || { tail -30 $(TAPS12)/ci.log; exit 1; }; cat $(TAPS12)/ci.log; \
+	set -- $(CI_STREAMS); for pid in $$pids; do \
+	    if wait $$pid; then cat $(CI_LOGS)/$$1.log; else tail -30 $(CI_LOGS)/$$1.log; echo "$$1 failed"; status=1; fi; \
+	    shift; \
+	done; \
 	wait $$proofs || { tail -20 $(FORMAL)/mutant_proofs.log; exit 1; }; \
 	grep -E "successful proof|failed assertion" $(FORMAL)/mutant_proofs.log; exit $$status
 
 ci-checks: bench ci-flow equivalence early check-floorplan check-floorplan-case scan-shift reset-x \
     check-utilization check-vt-case check-utilization-case check-skew-case scan-shift-case reset-x-case \
-    eco1-bench eco1-equivalence-synthesis prove-peak-mutant prove-peak-mutant-case grade2-ci compact-ci eco2-ci
+    prove-peak-mutant prove-peak-mutant-case
+
+ci-grade2: grade2-ci
+
+ci-releases: eco1-bench eco1-equivalence-synthesis compact-ci eco2-ci
 
 clean:
 	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) build/signoff
