@@ -157,7 +157,8 @@ $(1)-checks: $$($(2)_FINAL).gds
 	$$(if $$($(2)_CHECK_TARGETS),$$(MAKE) --no-print-directory $$($(2)_CHECK_TARGETS))
 
 # hand-off views, built and read back as those of 1.0
-$(2)_VIEWS = $$($(2)_SETTINGS) VIEWS=$$($(2))/views FINAL=$$($(2)_FINAL) VIEWS_STAMP=$$($(2)_STAMPS)/views
+$(2)_VIEWS = $$($(2)_SETTINGS) VIEWS=$$($(2))/views FINAL=$$($(2)_FINAL) VIEWS_STAMP=$$($(2)_STAMPS)/views \
+    LIMITS=signoff/$$(DESIGN)_$(1).limits.toml $$($(2)_VIEW_SETTINGS)
 
 $(1)-views: $$($(2)_FINAL).gds
 	$$(MAKE) --no-print-directory $$($(2)_VIEWS) check-views check-views-case

@@ -49,16 +49,27 @@ if {$width != [$die dx] || $height != [$die dy]} {
     fail "outline $width x $height against a die of [$die dx] x [$die dy]"
 }
 
-# The die is what the die-area goal of the specification's limits measures.
+# The die is what the die-area goal of the specification's limits measures: those of the layout's
+# own configuration (LIMITS), or of 1.0. Until a derivative's limits lock its outline, the plan's
+# outline (DIE_AREA_GOAL) stands in.
 set micron [$block getDbUnitsPerMicron]
 set area [expr {double($width) * $height / $micron / $micron}]
-set handle [open signoff/$design.limits.toml]
+set limits_file [expr {[info exists ::env(LIMITS)] ? $::env(LIMITS) : "signoff/$design.limits.toml"}]
+set handle [open $limits_file]
 set limits [read $handle]
 close $handle
-if {![regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> goal]} {
-    fail "the limits give no die-area goal"
-} elseif {$area > $goal} {
-    fail [format "outline of %.1f um2 over the die-area goal of %s um2" $area $goal]
+if {[regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} $limits -> goal]} {
+    set source "the die-area goal of $limits_file"
+} elseif {[info exists ::env(DIE_AREA_GOAL)]} {
+    set goal $::env(DIE_AREA_GOAL)
+    set source "the plan's outline, since $limits_file gives no die-area goal"
+} else {
+    fail "$limits_file gives no die-area goal"
+}
+if {[info exists goal] && $area > $goal} {
+    fail [format "outline of %.1f um2 over %s, %s um2" $area $source $goal]
+} elseif {[info exists goal]} {
+    puts [format "die area: %.1f um2 within %s, %s um2" $area $source $goal]
 }
 puts [format "outline: %.3f x %.3f um, %.1f um2" [expr {double($width) / $micron}] [expr {double($height) / $micron}] $area]
 

@@ -91,6 +91,10 @@ endef
 TAPS12_CHECK_TARGETS = taps12-spares taps12-spares-case
 TAPS12_VIEW_TARGETS = taps12-spares
 
+# The limits give the derivative no die-area goal until its outline is locked, so the abstract is
+# held to the plan's outline of about 196.5 x 98.2 um.
+TAPS12_VIEW_SETTINGS = DIE_AREA_GOAL=19300
+
 $(eval $(call variant_final,taps12,TAPS12))
 
 # picture of the derivative's final layout, captioned with its run, as in
