@@ -89,7 +89,23 @@ Global routing overflowed by 3,807 tracks on its first routes and ended with non
 extra iterations. The router's usage was M2 18.9%, M3 20.6%, M4 33.7%, M5 10.3%, M6 31.8% and M7
 9.4%, and its tightest area, at (73.0, 58.1) um, asked for 92% of what detailed routing fills.
 The project's reading of the guides (``make taps12-congestion``, tile means) put the bus band's
-M4 and M6 at 60.8% and 61.1%, north of it at 17.9% and 18.8%, south at 36.8% and 21.0%.
+M4 and M6 at 60.8% and 61.1%, north of it at 17.9% and 18.8%, south at 36.8% and 21.0%. Its
+M4 map, one character a tile of 4.56 um (``.`` under 30%, a digit for each tenth above), shows
+the bus band evenly loaded and no hot spot at the mouth of the histogram channel or along the
+template store's pin edge::
+
+    91.2 ..........444....................455443...
+    77.5 ..........33................345435346544..
+    63.8 ..........33...............44445..454444..
+    50.2 .........3554..334........3644454...34444.
+    45.6 556644566566666666666665667766775455555664  bus band
+    41.0 456744565556666666566655677766666665556764  bus band
+    36.5 446645555545666666666665777777776665666654  bus band
+    31.9 ..4543333444554454454444656656755667766544
+    18.2 ..4433333455544433.33....44443..354.45545.
+     4.6 .3345...355455554.....444566664...37664...
+
+(every third row above and below the band shown; ``make taps12-congestion`` prints all 21).
 
 .. list-table::
    :header-rows: 1

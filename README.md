@@ -83,13 +83,16 @@ had also failed `frozen` and `record`, both of the configuration, since mended.
 | Vt mix at the end | SLVT at most 28%, RVT at least 30%, without spares | SLVT 7.4%, LVT 11.8%, RVT 80.8% | met |
 | Power at TT, 941 ps | 3 mW for each of the five SRAMs | 41.32 mW, SRAMs 29.97 mW | reported |
 | Flow against sign-off | ten worst paths and `hist_tready`; cause of a gap over 10 ps | 3.8 to 5.1 ps on the ten worst, mostly extraction; `hist_tready` 15.8 ps, 9.9 ps of it extraction; 1.4's 11.6 ps also extraction, and 1.3 had the same gap on that path | reported |
-| Hand-off views | built and read back | not built yet | open |
+| Hand-off views | built and read back | LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS and the spare list (494 spares); every read-back passes, the abstract held to the plan's outline of 19,300 um2 while the limits give no die-area goal | met |
 
 Every figure comes from run 020: the sign-off's from its second run, recorded in
 [runs/signoff.csv](runs/signoff.csv) (rows `vanderhoof_hpu_taps12`), the flow's from the build of
-commit `445eb8a`. Open in release 1.5: the `scan_en` slew, the sign-off's release run, the
-views, the outline as a locked goal, and the ring node, which sits at a mean x of 129 um rather
-than by its pins because the filter fills the south-east corner.
+commit `445eb8a`, and the views' from `make taps12-views` on that layout. Open in release 1.5:
+the `scan_en` slew, the sign-off's release run, the outline as a locked goal, and the ring node,
+which sits at a mean x of 129 um rather than by its pins because the filter fills the south-east
+corner. The abstract check used to hold every derivative's outline to release 1.0's die-area
+goal; it now reads each configuration's own limits, and the compact derivative and release 1.4
+pass against their 13,100 um2.
 
 Release 1.4 drops a histogram whose header names a zone of 61,440 or more, which the 240 x 256
 sensor does not have, as a framing error, and reads 0x02 in the revision byte of `ID`. The change
@@ -321,8 +324,8 @@ its own and on the sign-off's extraction (`make eco2-extraction` does the same f
 `make views` writes the hand-off views of the 1.0 final layout into `build/views`,
 `make eco1-views` those of release 1.1 into `build/eco1/views`, `make grade2-views` those of
 speed grade 2 into `build/grade2/views`, `make compact-views` those of the compact derivative
-into `build/compact/views` and `make eco2-views` those of release 1.4 into `build/eco2/views`,
-with the same names:
+into `build/compact/views` and `make eco2-views` those of release 1.4 into `build/eco2/views` and `make taps12-views` those of
+release 1.5 into `build/taps12/views`, with the same names:
 
 | File | View |
 |---|---|
