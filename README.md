@@ -62,7 +62,11 @@ Run 020 ([runs/020_taps12_trial.rst](runs/020_taps12_trial.rst)) took the deriva
 synthesis through placement, where it met the gate for detailed routing, to GDS, with every own
 check passing. The sign-off of that layout, at commit `9ba16ec` with `--record`, ended in
 "SIGNOFF OPEN vanderhoof_hpu_taps12 (not signed off): 28 passed; open: electrical". Its first run
-had also failed `frozen` and `record`, both of the configuration, since mended.
+had also failed `frozen` and `record`, both of the configuration, since mended. The sign-off's
+release run on the same layout (`signoff run signoff/vanderhoof_hpu_taps12.toml --release`, at
+`6a28b8e`), under whose bars nothing may stay open, ended in "SIGNOFF FAIL
+vanderhoof_hpu_taps12 (not signed off): 29 passed; failed: electrical", with every recorded
+figure within its margin.
 
 | Target | Specification | Release 1.5, run 020 | State |
 |---|---|---|---|
@@ -88,7 +92,7 @@ had also failed `frozen` and `record`, both of the configuration, since mended.
 Every figure comes from run 020: the sign-off's from its second run, recorded in
 [runs/signoff.csv](runs/signoff.csv) (rows `vanderhoof_hpu_taps12`), the flow's from the build of
 commit `445eb8a`, and the views' from `make taps12-views` on that layout. Open in release 1.5:
-the `scan_en` slew, the sign-off's release run, the outline as a locked goal, and the ring node,
+the `scan_en` slew, and with it the release run, the outline as a locked goal, and the ring node,
 which sits at a mean x of 129 um rather than by its pins because the filter fills the south-east
 corner. The abstract check used to hold every derivative's outline to release 1.0's die-area
 goal; it now reads each configuration's own limits, and the compact derivative and release 1.4
