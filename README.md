@@ -288,7 +288,10 @@ netlists against the RTL with a failing case (`taps12-equivalence`, `taps12-equi
 the early sign-off, and the floorplan and scan check with its failing case. It also runs the
 proofs of the three equivalent mutants of the extra draws, each with its failing case, beside
 the rest.
-`bash .ci/run` does the same from a clean checkout.
+`bash .ci/run` does the same from a clean checkout. The items run in five streams side by side
+(the proofs, speed grade 2, releases 1.1, 1.3 and 1.4, release 1.5, and release 1.0), after the
+sources and syntheses that two streams share; on a clean clone of `0e7097e` with an empty HOME
+that took 13 min 35 s, against 21 min 32 s with release 1.5 in a second stream alone.
 
 `make signoff` rebuilds the 1.0 database from synthesis to GDS, runs the sign-off command, the
 project's own checks on the final layout and the views with their read-back, and then does the
