@@ -200,6 +200,15 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 6,417 um2
+   * - 021
+     - ``5c8a84a``, clean checkout
+     - full sign-off of 1.0 to 1.4, PASS, and of the 12-tap derivative, OPEN (``scan_en`` slew)
+     - +24.0 ps
+     - 0
+     - +8.2 ps
+     - 0
+     - 0
+     - 6,417 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
@@ -210,7 +219,7 @@ extraction, since that layout was not signed off. Rows 015 to 017 give the figur
 configuration, the derivative of release 1.1 in a die of 160.380 x 80.190 um, whose global
 route ends with no overflow, and rows 018 on those of the eco2 configuration, the metal-only ECO
 of release 1.4 on that layout, whose overflow is that of the compact's route, since only the
-patch's nets were routed again. Row 020 gives those of the taps12 configuration, the 12-tap
+patch's nets were routed again. Rows 020 and 021 give those of the taps12 configuration, the 12-tap
 derivative of release 1.5 in a die of 194.400 x 97.200 um, whose global route ends with no
 overflow.
 

@@ -34,7 +34,11 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Five releases stand, and `make signoff` rebuilds and signs off all five from a clean checkout.
 Release 1.5 is in progress and not signed off: `make signoff` also builds it and runs its
-sign-off, which ends in SIGNOFF OPEN with one item open.
+sign-off, which ends in SIGNOFF OPEN with one item open. Run 021
+([runs/021_signoff_taps12.rst](runs/021_signoff_taps12.rst)), `make signoff` from a clean
+checkout of `5c8a84a` in 172 min, signed off releases 1.0 to 1.4 again (SIGNOFF PASS on all
+five) with the final DEFs of run 019 byte for byte, and built release 1.5 to the final DEF of run
+020 (SIGNOFF OPEN, 29 passed, open: electrical), with every own check passing on all six layouts.
 
 | Release | Commit, tag | Clock | State |
 |---|---|---|---|
