@@ -42,3 +42,7 @@ SYNTHESIS_UNIT = gatesyn tools/synth_unit.tcl
 
 # the verdict line of eqcheck when it finds a difference, for the failing cases of the proofs
 EQUIVALENCE_DIFFERENCE = Verdict: NOT-EQUIVALENT
+
+# the flow's timer with the inputs of a gate that one net drives timed one at a time, as the
+# sign-off's timer takes them, for the extraction comparison
+TIMER_INPUTS_ALONE = tools/inputs_alone.tcl
