@@ -3,9 +3,12 @@
 
 endpoints STA_TSV COUNT [PIN ...]
     the COUNT worst setup endpoints of the sign-off's timing facts, then the pins given
-compare ENDPOINTS STA_TSV FLOW_REPORT SIGNOFF_REPORT FLOW_SPEF SIGNOFF_SPEF
+compare ENDPOINTS STA_TSV FLOW_REPORT SIGNOFF_REPORT FLOW_SPEF SIGNOFF_SPEF [ALONE_REPORT]
     slack of each endpoint by the sign-off, and by the flow's timer with each extraction, with the
-    clock and data parts of the gap and the wire capacitance of the data nets in both extractions
+    clock and data parts of the gap and the wire capacitance of the data nets in both extractions;
+    with ALONE_REPORT, the flow's timer on the sign-off's extraction with the inputs of a gate that
+    one net drives timed one at a time, the share of those joint inputs in the gap (joint) and what
+    is left between the two timers (timers)
 """
 import re
 import sys
@@ -109,10 +112,13 @@ def net_capacitance(spef, wanted):
 
 
 def compare(args):
-    endpoint_file, table, flow_report, signoff_report, flow_spef, signoff_spef = args
+    if len(args) not in (6, 7):
+        sys.exit(__doc__)
+    endpoint_file, table, flow_report, signoff_report, flow_spef, signoff_spef = args[:6]
     slacks = signoff_slacks(table)
     flow = paths(flow_report)
     signoff = paths(signoff_report)
+    alone = paths(args[6]) if len(args) == 7 else None
     with open(endpoint_file) as listing:
         pins = [line.split('\t')[0] for line in listing if line.strip()]
     nets = set()
@@ -121,10 +127,13 @@ def compare(args):
     flow_caps = net_capacitance(flow_spef, nets)
     signoff_caps = net_capacitance(signoff_spef, nets)
     print('slack in ps at SS, func; gap = sign-off minus flow; extraction = the flow timer with the sign-off\'s SPEF minus with its own')
+    if alone:
+        print('joint = the flow timer on the sign-off\'s SPEF with the inputs that one net drives timed alone, minus '
+              'with them together; timers = sign-off minus the former')
     print(f'{"endpoint":58s} {"sign-off":>8s} {"flow":>7s} {"flow+so":>7s} {"gap":>6s} {"extr":>6s} {"launch":>6s} '
-          f'{"capture":>7s} {"data":>6s} {"nets":>4s} {"wire C":>7s}')
+          f'{"capture":>7s} {"data":>6s} {"nets":>4s} {"wire C":>7s}' + (f' {"joint":>6s} {"timers":>6s}' if alone else ''))
     for pin in pins:
-        if pin not in slacks or pin not in flow or pin not in signoff:
+        if pin not in slacks or pin not in flow or pin not in signoff or (alone and pin not in alone):
             sys.exit(f'{pin}: missing from a report')
         ours, theirs = flow[pin], signoff[pin]
         data_nets = ours['data_nets']
@@ -135,7 +144,9 @@ def compare(args):
               f'{slacks[pin][0] - ours["slack"]:+6.1f} {theirs["slack"] - ours["slack"]:+6.1f} '
               f'{theirs["launch"] - ours["launch"]:+6.1f} {theirs["capture"] - ours["capture"]:+7.1f} '
               f'{(theirs["arrival"] - theirs["launch"]) - (ours["arrival"] - ours["launch"]):+6.1f} '
-              f'{len(data_nets):4d} {change:+6.1f}%')
+              f'{len(data_nets):4d} {change:+6.1f}%'
+              + (f' {alone[pin]["slack"] - theirs["slack"]:+6.1f} {slacks[pin][0] - alone[pin]["slack"]:+6.1f}'
+                 if alone else ''))
 
 
 if __name__ == '__main__':

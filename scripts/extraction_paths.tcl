@@ -7,6 +7,10 @@ set ::clock_tree_built 1
 source flow/read_constraints.tcl
 
 read_spef $::env(SPEF)
+# TIMER_SETTINGS names a file of the timer's own settings, sourced once the extraction is read
+if {[info exists ::env(TIMER_SETTINGS)]} {
+    source $::env(TIMER_SETTINGS)
+}
 
 set report $::env(REPORT)
 close [open $report w]

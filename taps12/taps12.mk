@@ -127,7 +127,9 @@ taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
 # the flow's extraction against the sign-off's
 # extraction_compare FOLDER,SETTINGS,DATABASE,FLOW SPEF,SIGNOFF FOLDER,COUNT,PINS times the COUNT
 # worst setup endpoints of the sign-off at SS in func, and the pins given, with the flow's timer on
-# the flow's SPEF and on the sign-off's, and prints the gap by clock and data path.
+# the flow's SPEF and on the sign-off's, the latter also with the inputs of a gate that one net
+# drives timed one at a time as the sign-off's timer takes them, and prints the gap by clock and
+# data path, with the share of those joint inputs and what is left between the two timers.
 define extraction_compare
 @mkdir -p $(1)
 python3 scripts/compare_extraction.py endpoints $(strip $(5))/timing/func/SS/sta.tsv $(6) $(foreach pin,$(7),'$(pin)') > $(1)/endpoints.txt
@@ -135,8 +137,11 @@ $(2) DATABASE=$(strip $(3)) SPEF=$(strip $(4)) ENDPOINTS=$(1)/endpoints.txt REPO
     $(LAYOUT_CHECK) -log $(1)/flow.log scripts/extraction_paths.tcl > /dev/null || { tail -5 $(1)/flow.log; exit 1; }
 $(2) DATABASE=$(strip $(3)) SPEF=$(strip $(5))/parasitics/SS.spef ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/signoff.rpt \
     $(LAYOUT_CHECK) -log $(1)/signoff.log scripts/extraction_paths.tcl > /dev/null || { tail -5 $(1)/signoff.log; exit 1; }
+$(2) DATABASE=$(strip $(3)) SPEF=$(strip $(5))/parasitics/SS.spef ENDPOINTS=$(1)/endpoints.txt REPORT=$(1)/alone.rpt \
+    TIMER_SETTINGS=$(TIMER_INPUTS_ALONE) $(LAYOUT_CHECK) -log $(1)/alone.log scripts/extraction_paths.tcl > /dev/null \
+    || { tail -5 $(1)/alone.log; exit 1; }
 python3 scripts/compare_extraction.py compare $(1)/endpoints.txt $(strip $(5))/timing/func/SS/sta.tsv $(1)/flow.rpt \
-    $(1)/signoff.rpt $(strip $(4)) $(strip $(5))/parasitics/SS.spef | tee $(1)/compare.txt
+    $(1)/signoff.rpt $(strip $(4)) $(strip $(5))/parasitics/SS.spef $(1)/alone.rpt | tee $(1)/compare.txt
 endef
 
 TAPS12_SIGNOFF_OUT ?= build/signoff/taps12
