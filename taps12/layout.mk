@@ -3,7 +3,8 @@ TAPS12_SETTINGS = SETTINGS=taps12/settings.tcl
 TAPS12_COMMON = $(COMMON) taps12/settings.tcl
 TAPS12_NETLIST = $(TAPS12_SYNTH)/$(DESIGN).v
 
-.PHONY: taps12-check-floorplan-case taps12-units taps12-congestion taps12-spares taps12-spares-case taps12-picture
+.PHONY: taps12-check-floorplan-case taps12-units taps12-congestion taps12-scan-enable taps12-spares taps12-spares-case \
+    taps12-picture
 
 # floorplan at 54% with the spares, five equal SRAMs, the stage fences, the band blockage and the
 # band straps
@@ -13,14 +14,15 @@ TAPS12_FLOORPLAN_INPUTS = taps12/floorplan.tcl taps12/spare_grid.tcl flow/pins.t
 TAPS12_FLOORPLAN_REPORT = @grep -E "^(outline|fence|band)" $(TAPS12_FLOW)/1_floorplan.log
 TAPS12_CHECK_FLOORPLAN_LINES = ^(utilization|spares|outline)
 
-# first placement, spare cells and scan chains, then placement as in the compact derivative
-TAPS12_SCAN = compact/scan_chains.tcl
-TAPS12_SCAN_INPUTS = compact/scan_chains.tcl compact/spares.tcl flow/scan_stitch.tcl
-TAPS12_SCAN_REPORT = @grep -E "^spare ring|^scan chain" $(TAPS12_FLOW)/2_1_scan.log; grep -c "^spare group" $(TAPS12_FLOW)/2_1_scan.log
+# first placement with the ring node in its region by the ring pins, spare cells and scan chains,
+# then placement as in the compact derivative, with the scan_en tree sized for slew at SS
+TAPS12_SCAN = taps12/scan_chains.tcl
+TAPS12_SCAN_INPUTS = taps12/scan_chains.tcl taps12/ring_region.tcl compact/spares.tcl flow/scan_stitch.tcl
+TAPS12_SCAN_REPORT = @grep -E "^region|^spare ring|^scan chain" $(TAPS12_FLOW)/2_1_scan.log; grep -c "^spare group" $(TAPS12_FLOW)/2_1_scan.log
 
 TAPS12_GLOBAL = compact/global_place.tcl
-TAPS12_PLACE = compact/detail_place.tcl
-TAPS12_PLACE_INPUTS = flow/detail_place.tcl compact/detail_place.tcl
+TAPS12_PLACE = taps12/detail_place.tcl
+TAPS12_PLACE_INPUTS = flow/detail_place.tcl taps12/detail_place.tcl
 TAPS12_PLACE_REPORT = @grep -E "^(worst slack|tns|scan_en tree)" $(TAPS12_FLOW)/2_place.log
 
 $(eval $(call variant_stages,taps12,TAPS12))
@@ -49,6 +51,15 @@ taps12-congestion: $(TAPS12_FLOW)/3_cts.odb
 	    $(LAYOUT_CHECK) -log $(TAPS12_FLOW)/congestion.log scripts/congestion_map.tcl > /dev/null
 	@sed -n '/Final congestion report/,/^Total/p' $(TAPS12_FLOW)/congestion.log
 	python3 scripts/congestion_map.py $(TAPS12_FLOW)/congestion.guide $(TAPS12_FLOW)/3_cts.def
+
+# slew of the scan_en tree at SS on the final layout, with the sign-off's extraction and the case
+# analysis on scan_en lifted, net by net
+taps12-scan-enable: $(TAPS12_FLOW)/6_final.odb
+	$(TAPS12_SETTINGS) DATABASE=$(TAPS12_FLOW)/6_final.odb SPEF=$(TAPS12_SIGNOFF_OUT)/parasitics/SS.spef \
+	    $(LAYOUT_CHECK) -log $(TAPS12_FLOW)/scan_enable.log scripts/report_scan_enable.tcl > /dev/null \
+	    || { tail -5 $(TAPS12_FLOW)/scan_enable.log; exit 1; }
+	@sort -k12 -n -r $(TAPS12_FLOW)/scan_enable.log | grep "^net" | head -3
+	@grep "^scan_en tree" $(TAPS12_FLOW)/scan_enable.log
 
 # spare cells of the final layout, checked, and listed as a hand-off view; the group count is
 # that of the grid on this core
@@ -90,10 +101,6 @@ python3 scripts/check_vt.py --exclude spare_ $(TAPS12_FLOW)/6_final.def
 endef
 TAPS12_CHECK_TARGETS = taps12-spares taps12-spares-case
 TAPS12_VIEW_TARGETS = taps12-spares
-
-# The limits give the derivative no die-area goal until its outline is locked, so the abstract is
-# held to the plan's outline of about 196.5 x 98.2 um.
-TAPS12_VIEW_SETTINGS = DIE_AREA_GOAL=19300
 
 $(eval $(call variant_final,taps12,TAPS12))
 

@@ -21,6 +21,21 @@ set band_strap_pitch 2.7
 # placement
 set place_density 0.62
 
+# The ring node's region reaches this far west of the westmost ring pin, in um, and holds the
+# ring node's registers at this density.
+set ring_region_reach 10.0
+set ring_region_density 0.4
+
+# The scan_en tree is sized with this share of each slew limit in hand, in percent: placement's
+# wire estimate against the routed extraction, and the sign-off's extraction against the flow's.
+set scan_enable_slew_margin 25
+
 # spare groups on a square grid over the standard-cell rows, and spare flops of ring_clk
 set spare_pitch 20.0
 set ring_spares 3
+
+# clock tree and repair
+# Hold is repaired on global-route estimates. Detailed routing and extraction took 1.7 ps from the
+# worst hold slack at FF in the first pass (+10.2 ps at global route, +8.5 ps extracted), so repair
+# aims 4 ps above the flow's 10 ps target.
+set hold_margin 14
