@@ -141,16 +141,31 @@ check-floorplan-case:
 FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=$(FLOW)/6_final.def \
     SKEW_SPEF=$(FLOW)/6_final.spef LEAKAGE_DEFS="$(FLOW)/5_final.def $(FLOW)/6_final.def"
 
+# Release 1.0 goes first, since releases 1.1 and 1.4 start from its layout and the compact
+# derivative's. The later levels then run in two streams side by side, each level after the one
+# that it starts from: releases 1.1 and grade 2 in one, the compact derivative, release 1.4 and the
+# 12-tap derivative in the other, with the sources and syntheses that both streams read made
+# first. Each level's lines are marked with its start and end; the first stream's log follows the
+# second's.
+SIGNOFF_STREAMS = "eco1 grade2" "compact eco2 taps12"
+signoff_level = echo "level $(1): start $$(date -u +%T)"; $(MAKE) --no-print-directory signoff-$(1) \
+    && echo "level $(1): end $$(date -u +%T)"
+
 signoff: gds
+	@echo "level 1.0: start $$(date -u +%T)"
 	sha256sum $(FLOW)/6_final.def
 	$(SIGNOFF) --out build/signoff/full -j 8
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
 	    report-leakage check-views check-views-case
-	$(MAKE) --no-print-directory signoff-eco1
-	$(MAKE) --no-print-directory signoff-grade2
-	$(MAKE) --no-print-directory signoff-compact
-	$(MAKE) --no-print-directory signoff-eco2
-	$(MAKE) --no-print-directory signoff-taps12
+	@echo "level 1.0: end $$(date -u +%T)"
+	$(MAKE) --no-print-directory grade2-source taps12-source eco1-synth eco2-synth
+	@mkdir -p build/signoff
+	@set -- $(SIGNOFF_STREAMS); \
+	{ for level in $$1; do $(call signoff_level,$$level) || exit 1; done; } > build/signoff/stream_1.log 2>&1 & first=$$!; \
+	status=0; for level in $$2; do $(call signoff_level,$$level) || { status=1; break; }; done; \
+	if wait $$first; then cat build/signoff/stream_1.log; else tail -40 build/signoff/stream_1.log; \
+	    echo "signoff: the stream of $$1 failed"; status=1; fi; \
+	exit $$status
 
 $(STAMPS)/cts: $(FLOW)/2_place.odb FORCE
 	$(call stamp,$(FLOW)/2_place.odb $(COMMON) $(LATE) $(LAYOUT_HOOKS) flow/cts.tcl,$(LAYOUT))
