@@ -86,16 +86,16 @@ vanderhoof_hpu_taps12,bench_cycles,10635
 vanderhoof_hpu_taps12,bench_cycles_per_histogram,520
 vanderhoof_hpu_taps12,bench_cycles_per_histogram_limit_1,520
 vanderhoof_hpu_taps12,bench_cycles_per_histogram_limit_4,520
-vanderhoof_hpu_taps12,cell_area_um2,6416.96
+vanderhoof_hpu_taps12,cell_area_um2,6468.93
 vanderhoof_hpu_taps12,core_area_um2,17654.6
 vanderhoof_hpu_taps12,die_area_um2,18895.7
 vanderhoof_hpu_taps12,excepted_endpoints,2375
 vanderhoof_hpu_taps12,exceptions,10
-vanderhoof_hpu_taps12,hold_slack_ns,0.008242
+vanderhoof_hpu_taps12,hold_slack_ns,0.012535
 vanderhoof_hpu_taps12,max_delays_ns,10.941
 vanderhoof_hpu_taps12,period_ns,0.941
-vanderhoof_hpu_taps12,power_mw,41.3159
-vanderhoof_hpu_taps12,setup_slack_ns,0.023954
+vanderhoof_hpu_taps12,power_mw,42.1003
+vanderhoof_hpu_taps12,setup_slack_ns,0.023923
 vanderhoof_hpu_taps12,synth_cells,35199
 vanderhoof_hpu_taps12,timed_endpoints,41976
-vanderhoof_hpu_taps12,wire_length_um,274329
+vanderhoof_hpu_taps12,wire_length_um,285125
