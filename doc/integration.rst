@@ -296,6 +296,133 @@ AOI22, 21 OAI22 and 21 XOR2, 22 flops in ``clk`` and 3 in ``ring_clk``. The flop
 took, ``spare_g20_flop``, now holds the range bit and stays on chain 3 with its clock leaf and
 scan enable. Its QN drives the next scan input and the patch's gates.
 
+12-tap derivative
+-----------------
+
+Release 1.5, the 12-tap derivative, has the function of release 1.4 with 12 coefficients of 16
+bits, a template of 192 bits, laid out anew from its own synthesis at 941 ps in a larger outline
+with five equal SRAM macros. Its ports, clocks, modes and port delays are those of release 1.4,
+and its ports lie on the same edges in the same order, but at new positions, and the outline is
+new, so the top needs a new slot. ``make taps12-views`` writes its views into
+``build/taps12/views`` under the file names of section Views, from the final layout, and reads
+them back as for 1.0: the abstract ``vanderhoof_hpu.lef``, Liberty at SS, TT and FF, the logical
+and physical netlists, the SPEF, the SDC of ``func`` and ``shift``, the pin list, the scan chains,
+the GDS and the spare list. The figures of this section come from run 022, whose final layout
+``make signoff`` rebuilt in run 023.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12-tap derivative
+   * - Outline
+     - 194.400 x 97.200 um (18,895.68 um2), twice as wide as tall, origin at the south-west
+       corner; the specification's goal is at most 18,990 um2
+   * - Standard-cell rows
+     - 190.080 x 92.880 um, 2.16 um inside every edge
+   * - Macros
+     - Five fakeram_256x64 in a row along the north edge, packed to the west: bank 0 (MY), bank 1,
+       bank 2 (MY), bank 3 and the template store ``u_sequencer.wide.u_template.u_ram`` (MY),
+       each 2 um of halo; no ``fakeram7_128x64``
+   * - Signal pins
+     - 818, on M4, M5 and M6 at the edges, in the groups, order and layers of section Pins
+   * - ``hist_*``, north
+     - x 45.708 to 58.380 um, 0.192 um apart
+   * - ``img_in_*``, west, and ``img_out_*``, east
+     - y 34.620 to 50.988 um, at the same heights on both edges, with the pitches of section
+       Image bus
+   * - ``echo_*``, south
+     - x 3.180 to 18.924 um
+   * - ``scan_in``, ``scan_en``, ``test_mode``, ``rst_n``, ``clk``, ``scan_out``, south
+     - x 94.908 to 98.940 um, ``clk`` at 97.212 um
+   * - ``ring_*``, south
+     - x 166.092 to 191.244 um
+   * - Supply pins
+     - ``VDD``, 18 straps, and ``VSS``, 18 straps, on M9, 1.6 um wide, from y 2.151 to 95.049 um
+
+The bus band moves up to y 34.6 to 51.0 um, so a top that routed the bus of release 1.4 in a
+straight band keeps its height of 16.4 um, and the neighbours' bus pins must move to the new
+heights. The IR drop was judged with each M9 strap fed at y 23.6 and 73.6 um. The mean ``clk``
+insertion delay at the registers is 222.1 ps at SS and 127.2 ps at FF on extraction, and the
+port registers lie within -5.1 to +12.5 ps of the mean at SS; ``ring_clk``'s is 122.7 ps at SS.
+
+What firmware sees differs from release 1.4 in the items below, each given in the Vanderhoof-HPU
+interface document (section 12-tap derivative):
+
+* ``ID`` reads {0x48, 0x0C, ``NODE_ID``, 0x03}, and the revision byte gives the template
+  format: 0x01 and 0x02 have 128-bit templates, 0x03 has 192-bit templates, and the coefficient
+  width is W = min(16, floor(template bits / ``TAPS``)), 16 here. Firmware packs each template by
+  the revision that it reads.
+* ``TEMPLATE_DATA4`` and ``TEMPLATE_DATA5`` stage template bits 159:128 and 191:160 at 0x0B and
+  0x0C; the four registers of release 1.4 keep their addresses.
+* The core writes a template as three words of the template store, at 4t, 4t+1 and 4t+2. A write
+  does not begin from the cycle that decides a histogram's start to step 2, and a start waits
+  while a write is in its three cycles, so a template write delays at most one start, by at most
+  three cycles. A histogram takes 520 cycles without template writes.
+* After a core reset a pending template is written at ``clk`` edges 7, 8 and 9 and acknowledged
+  at edge 11, 10,351 ps after edge 0, so ``STATUS`` reads the crossing idle from the seventh or
+  eighth ``ring_clk`` edge, one later than in release 1.4.
+* The amplitude is 36 bits, ``echo_tdata[35:0]``, with bits 39:36 of the field zero.
+
+Power at TT is 42.10 mW on the sign-off's workload, of which the five SRAMs take 29.97 mW: the
+views' own power of the SRAMs plus the sign-off's estimate of 3 mW for each macro, 15 mW in all,
+which the SRAM models do not state themselves. The standard cells leak 73.99 uW at TT before
+leakage recovery and 59.75 uW after it (release 1.4: 50.40 and 34.64 uW), and the leakage in the
+sign-off's power, SRAM estimates included, is 0.715 mW.
+
+These figures of the derivative come from run 022, beside those of release 1.4 (run 019):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - 12-tap derivative
+   * - Die
+     - 160.380 x 80.190 um, 12,860.87 um2
+     - 194.400 x 97.200 um, 18,895.68 um2
+   * - Macros
+     - four fakeram_256x64, one fakeram7_128x64
+     - five fakeram_256x64
+   * - Cells at synthesis, placed at the end, of which spares
+     - 28,380, 32,218, 326
+     - 35,204, 39,933, 494
+   * - Scan chains 0 to 7, chain 8
+     - 790 to 791, 446
+     - 893 to 894, 574
+   * - Setup at SS, ``func`` and ``shift``
+     - +22.6 ps, +544.5 ps
+     - +23.9 ps, +535.8 ps
+   * - Hold at FF
+     - +9.3 ps
+     - +12.5 ps
+   * - ``clk`` skew at SS and FF, on extraction
+     - 21.5 ps, 15.3 ps
+     - 21.4 ps, 16.1 ps
+   * - Vt shares without spares, SLVT, LVT, RVT
+     - 5.5%, 12.7%, 81.7%
+     - 7.8%, 13.0%, 79.2%
+   * - Standard-cell leakage at TT, after recovery
+     - 34.64 uW
+     - 59.75 uW
+   * - Power at TT, of which SRAMs (views' own power plus the estimates)
+     - 38.65 mW, 28.98 mW
+     - 42.10 mW, 29.97 mW
+   * - Static IR drop
+     - 1.46%
+     - 1.46%
+
+Spares of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative carries 35 groups of spare cells on a 20 um grid and three spare flops in
+``ring_clk`` by the ring node, at (170.9, 11.1) um, for later fixes in metal alone. ``make
+taps12-views`` writes their list, ``vanderhoof_hpu_spares.txt``, from the final layout, in the
+line format of section Spare cells: 494 cells, 35 groups of the 14 cells of that section, all
+RVT, and the 38 flops with their clock net, clock and scan chain. The rules of section Spare cells
+hold: a gate is taken by cutting its input from the group's tie net, a flop by rewiring its D and
+its load, and its clock and scan stay as they are.
+
 Macro
 -----
 

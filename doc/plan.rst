@@ -2031,3 +2031,120 @@ RTL freeze
 
 The derivative's RTL, ``taps12/rtl.patch``, is frozen at commit ``3659c62``, the RTL of run 020.
 From the freeze on, a change to it needs a reason from a report, a review or a failing test.
+
+Closure
+~~~~~~~
+
+Run 022 closed the derivative from the layout of run 020, with the RTL, the synthesis and the
+floorplan unchanged, and the outline of run 020 became a locked goal of at most 18,990 um2 on
+``die_area_um2``. Three changes went into one run, each at its cause.
+
+*The* ``scan_en`` *tree.* Every mode holds ``scan_en`` by case analysis, in ``func`` at 0 and in
+``shift`` at 1, so the flow's timer propagates no transition on its nets, and neither the resize
+stage that buffers it nor any later repair saw its slew. The tree that the resize stage built
+had an INVx1, ``rebuffer141``, on 106 um of wire with six loads: 364 ps at placement once the case
+analysis is lifted, 319 ps in the flow's timer on the routed extraction and 0.329 ns in the
+sign-off, whose timer gives constant nets their slew. The place stage of the derivative
+(``taps12/detail_place.tcl``) now lifts the case analysis on ``scan_en`` in its own session,
+turns the tree's cells to RVT, as leakage recovery would later, and repairs with 25% of each slew
+limit in hand (``scan_enable_slew_margin``), which covers the placement estimate against the
+routed wire and the two extractions. The repair found 8 slew violations with that margin,
+resized 5 cells and added 4 buffers; the tree then keeps its buffers out of setup repair, as
+before. On the final layout the worst ``scan_en`` pin is
+``u_filter.output_lane[1].group[0].partial[12]`` SE at 0.223 ns at SS in both modes, measured
+with the sign-off's extraction (``make taps12-scan-enable``), and the sign-off's worst slew of the
+whole design is 0.2285 ns on a hold buffer. The pending row is gone.
+
+*The ring node.* The filter's lanes had filled the south-east corner, so the ring node sat at a
+mean x of 129 um, 40 to 60 um west of its pins. Its named cells (``u_ring``, ``u_reset_ring``, 573
+cells, 208.9 um2) now belong to an inclusive region from the core's south-east corner to 10 um
+west of the westmost ring pin, x 156.080 to 192.240 um and y 2.160 to 16.740 um, sized for them
+at 40%. Other cells may share the region, and the spare grid does not count it as a keepout, so
+the spare groups stand where they stood. The region exists from the first placement on, which
+orders the ring chain, and the three ``ring_clk`` spare flops follow the ring node to (170.9,
+11.1) um. Judged at placement against the gate of finding 37, it holds: worst slack +13.97 ps at
+SS (run 020: +12.08 ps), SLVT 18.2% (14.8%), no overflow (1,789 tracks over on the first routes,
+3,807 in run 020, cleared in three iterations). The region is kept. Its price is paid elsewhere:
+the filter, moved out of the corner, fills more of the south band, the pile-up dividers' worst
+placed slack falls from +34.9 to +15.7 ps, the clock-gate enables' from +179.8 to +103.4 ps, and
+the ``clk`` tree grows from 155 to 240 cells with 232 SLVT clock gates in place of 82. The same
+commit with the ring node unguided gave 51.49 uW of standard-cell leakage after recovery against
+59.75 uW with the region: the region costs 8.3 uW, 5.4 uW of it in the clock network, whose cells
+leakage recovery does not touch. The ring node's ports have 5 ns budgets, so it gains no slack;
+it gains the plan's floorplan, short ring wires and a ``clk`` skew of 21.4 ps at SS in place of
+27.2 ps.
+
+*Hold at FF.* Hold is repaired in the clock-tree and route stages on global-route estimates.
+Detailed routing and extraction then took 1.7 ps from the worst FF hold in run 020, +10.21 ps
+after repair and +8.53 ps extracted, on scan-in pins of adjacent flops. The derivative's repair
+now aims at 14 ps (``hold_margin``), and the flow ends at +12.74 ps at FF on its own extraction,
+above its 10 ps target, and the sign-off at +12.5 ps. No margin, uncertainty or derate was
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off unless named
+     - Run 020
+     - Run 022
+   * - Setup in ``func``, SS, TT, FF
+     - +24.0, +249.7, +309.9 ps
+     - +23.9, +251.0, +323.1 ps
+   * - Setup in ``shift``, SS, TT, FF
+     - +517.1, +646.2, +719.0 ps
+     - +535.8, +660.6, +726.3 ps
+   * - Hold in ``func`` and ``shift``, SS, TT, FF
+     - +23.8, +14.3, +8.2 ps
+     - +30.0, +20.0, +12.5 ps
+   * - Flow: setup at SS, hold at FF, on its own extraction
+     - +20.00 ps, +8.53 ps
+     - +20.00 ps, +12.74 ps
+   * - Worst slew at SS
+     - 0.329 ns (``scan_en``), over 0.32 ns on 7 pins
+     - 0.2285 ns; ``scan_en`` 0.223 ns
+   * - Placed cells, cell area, utilization
+     - 39,651, 6,417 um2, 56.6%
+     - 39,933, 6,468.9 um2, 56.9%
+   * - Die
+     - 194.400 x 97.200 um, 18,895.68 um2
+     - the same
+   * - Vt without spares, SLVT, LVT, RVT
+     - 7.4%, 11.8%, 80.8%
+     - 7.8%, 13.0%, 79.2%
+   * - Standard-cell leakage at TT, before and after recovery
+     - 63.97 uW, 44.94 uW
+     - 73.99 uW, 59.75 uW
+   * - Power at TT
+     - 41.32 mW
+     - 42.10 mW
+   * - Static IR drop, worst rail
+     - 1.449%
+     - 1.460%
+   * - Clock skew at SS
+     - 21.4 ps (sign-off), 27.2 ps (own check)
+     - 16.4 ps (sign-off), 21.4 ps (own check)
+
+Setup lost 0.1 ps at SS in ``func`` and nothing elsewhere, so no loss needs a cause beyond this
+section. The rise in leakage, 14.8 uW after recovery against run 020, is 8.3 uW between the runs
+with and without the ring node's region, and 6.5 uW between run 020 and the run without the
+region, whose only changes are the scan enable's sizing and the hold margin, with repair and
+recovery choosing other cells from there on. The requirements bound leakage by the Vt mix, which
+holds with a wide margin.
+Release 1.4 has 50.40 and 34.64 uW before and after recovery, on its smaller 8-tap design.
+
+The timers' share of the ``hist_tready`` gap was traced with a third timing in ``make
+taps12-extraction``: the flow's timer on the sign-off's extraction with the inputs of a gate that
+one net drives timed one at a time, as the sign-off's timer takes them. In run 020 that share was
+5.9 ps, of which 5.8 ps lay in one AO32 (``_61711_``) whose A2 and A3 are driven by one net: the
+flow's timer takes the two inputs as switching together, 53.26 ps, where the sign-off's takes
+each arc alone, 47.87 ps. Common-path pessimism removal (34.69 against 34.60 ps), derating and
+slew agreed within 0.1 ps. The flow's reading is the pessimistic one and is kept. On the closed
+layout the ten worst paths have gaps of +3.3 to +5.6 ps, almost all extraction, and
+``hist_tready`` has +17.5 ps: 11.9 ps of extraction, 3.1 ps of joint inputs and 2.6 ps from the
+reference of its input delay, since the flow's worst path to it starts at ``hist_tlast``, whose
+input delay counts from the register nearest the mean clock arrival, and the two timers pick
+different registers, 6.5 ps apart.
+
+The sign-off of the closed layout (run 022, with ``--record``) ended in "SIGNOFF PASS
+vanderhoof_hpu_taps12: 29 passed", and ``make signoff`` from a clean checkout rebuilt it and
+releases 1.0 to 1.4 in run 023.

@@ -891,6 +891,49 @@ On the worst endpoints the sign-off's lighter extraction gives 3.2 to 5.1 ps of 
 to 5.1 ps, and the two timers differ by under 1 ps. On ``hist_tready`` the extraction gives 9.9
 ps of 15.8 ps.
 
+Since the closure the comparison times each endpoint a third time, on the sign-off's SPEF with
+the inputs of a gate that one net drives timed one at a time, as the sign-off's timer takes them
+(``TIMER_INPUTS_ALONE``), and prints that share of the gap (joint) and what is left between the
+timers. On run 020's layout the 5.9 ps left on ``hist_tready`` is 5.8 ps of joint inputs, from
+one AO32 whose A2 and A3 share a net, and 0.1 ps. On the closed layout (run 022):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints, run 022
+     - Sign-off
+     - Gap
+     - Extraction
+     - Joint inputs
+     - Left between the timers
+   * - 10 worst (filter output lanes, a pile-up divider stage)
+     - +23.9 to +25.9 ps
+     - +3.3 to +5.6 ps
+     - +2.8 to +5.5 ps
+     - 0 to +0.9 ps
+     - under 0.2 ps
+   * - ``u_input.hist_tready``
+     - +132.2 ps
+     - +17.5 ps
+     - +11.9 ps
+     - +3.1 ps
+     - +2.6 ps
+
+The 2.6 ps left on ``hist_tready`` is the reference of an input delay: the flow's worst path to
+that register starts at ``hist_tlast``, whose delay counts from the register nearest the mean
+clock arrival, and the two timers pick registers 6.5 ps apart in latency.
+
+The ``scan_en`` tree's slew
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make taps12-scan-enable`` lists each net of the ``scan_en`` tree on the final layout with its
+driver, fanout, wire and worst slew at SS, timed with the sign-off's extraction and with the
+case analysis on ``scan_en`` lifted, since every mode holds it constant and the flow's timer then
+gives its nets no slew. It is a report, not a check: the sign-off's ``electrical`` item judges
+the slew. It fails only when the tree cannot be found. Run 022: worst 223.3 ps at
+``u_filter.output_lane[1].group[0].partial[12]`` SE; on run 020's layout 328.9 ps at
+``u_pileup.stage_first[6]`` SE.
+
 CI
 ~~
 
@@ -921,6 +964,47 @@ signs off the derivative after release 1.4.
 The route and later stages, the spare check and its case, the checks of the final layout and
 the extraction comparison and the full sign-off are not in CI.
 
+At the release
+~~~~~~~~~~~~~~
+
+At the release the sign-off command judges the design's own bench alone, with the second
+testbench's runs left out. What runs there, and what runs elsewhere or not at all:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At the release (``signoff run ... --release`` and ``make signoff``)
+     - Elsewhere, or not run
+   * - Bench, twelve runs at 12 taps
+     - Runs on the RTL, and on the synthesized and final netlists (24 of 24)
+     -
+   * - Coverage
+     - 100% of lines, 98.8% of branches by the design's own bench
+     - The second testbench's three runs raise branches to 99.39% in ``make signoff``'s full run;
+       they do not count at the release
+   * - Mutants
+     - 30 of 30; control 95.0%, with survivor 102 alive
+     - Survivor 102 is killed only by the template store watch, in ``make taps12-mutants`` (CI),
+       which the sign-off cannot run because it probes inside the design
+   * - Mutants of the new lines
+     - Not run by the sign-off
+     - 34 of 34 in ``make taps12-mutants`` (CI)
+   * - Release 1.4's netlist at its parameters
+     - Not run by the sign-off
+     - ``make taps12-narrow`` and its failing case (CI); no simulation at those parameters
+   * - Equivalence
+     - Final netlist against synthesis and RTL (sign-off ``equiv``, ``rtl``)
+     - Placed netlist against the RTL with registers free (``make taps12-equivalence``, CI)
+   * - Own layout checks
+     - In ``make signoff``: floorplan and scan, scan shift, four-state reset, utilization, skew,
+       leakage, Vt with and without spares, spares and their failing case, views read back
+     - The extraction comparison and the ``scan_en`` report are made by hand
+       (``make taps12-extraction``, ``make taps12-scan-enable``)
+   * - DRC
+     - The deck on 40 of the die's 200 windows
+     - The other 160 windows are not checked
+
 Known gaps
 ~~~~~~~~~~
 
@@ -928,6 +1012,6 @@ Known gaps
   sign-off's control figure stays at 95.0%.
 * The watch names the 12-tap memory path only. At release 1.4's parameters the store sits in
   the ``narrow`` branch, and nothing watches it.
-* The derivative's DRC in run 020 ran the deck on 40 of the die's 200 windows.
+* The derivative's DRC in runs 020 and 022 ran the deck on 40 of the die's 200 windows.
 * The SRAM views are typical only, as in the earlier releases (Vanderhoof-HPU integration,
   section SRAM views).
