@@ -111,16 +111,28 @@ $(TAPS12_EQUIVALENCE)/pass: $(TAPS12_STAMPS)/equivalence
 	$(call taps12_prove,placed)
 	@touch $@
 
-# the same proof with one AND2 of the placed netlist made an OR2 must find a difference
+# the same proof with the D pin of u_input.hist_tready tied to the register's own output in the
+# placed netlist must find a difference, and say so in its verdict; a run that ends without an
+# answer fails the case. The change sits at one register, wherever the layout puts it. (The
+# case had turned the 100th AND2 of the netlist into an OR2, which in the closed layout is a
+# partial product of a filter multiplier, where no verdict came in 11 minutes.)
 taps12-equivalence-case: $(TAPS12_EQUIVALENCE)/pass
 	rm -rf $(TAPS12_EQUIVALENCE)/case
 	cp -r $(TAPS12_EQUIVALENCE)/placed $(TAPS12_EQUIVALENCE)/case
 	rm -f $(TAPS12_EQUIVALENCE)/case/run.log $(TAPS12_EQUIVALENCE)/case/report.json
-	line=$$(grep -n "^ AND2x2_ASAP7_75t_R " $(TAPS12_EQUIVALENCE)/case/inputs/placed.v | sed -n 100p | cut -d: -f1); \
-	    test -n "$$line" && sed -i "$${line}s/ AND2x2_ASAP7_75t_R / OR2x2_ASAP7_75t_R /" $(TAPS12_EQUIVALENCE)/case/inputs/placed.v
+	awk '/^ SDFH.* \\u_input\.hist_tready\$$_DFF_P_ / { inside = 1 } \
+	    inside && match($$0, /\.QN\([^)]*\)/) { output = substr($$0, RSTART + 4, RLENGTH - 5) } \
+	    inside && /\.D\(/ { line = NR } \
+	    inside && /;$$/ { inside = 0 } \
+	    { text[NR] = $$0 } \
+	    END { if (!line || output == "") exit 1; sub(/\.D\([^)]*\)/, ".D(" output ")", text[line]); \
+	        for (n = 1; n <= NR; n++) print text[n] }' \
+	    $(TAPS12_EQUIVALENCE)/placed/inputs/placed.v > $(TAPS12_EQUIVALENCE)/case/inputs/placed.v
 	! cmp -s $(TAPS12_EQUIVALENCE)/case/inputs/placed.v $(TAPS12_EQUIVALENCE)/placed/inputs/placed.v
+	diff $(TAPS12_EQUIVALENCE)/placed/inputs/placed.v $(TAPS12_EQUIVALENCE)/case/inputs/placed.v; test $$? -eq 1
 	cd $$(realpath $(TAPS12_EQUIVALENCE)/case) && ! $(EQUIVALENCE) job.yaml > run.log 2>&1
-	grep "$(EQUIVALENCE_DIFFERENCE)" $(TAPS12_EQUIVALENCE)/case/run.log | cut -c1-160
+	grep "$(EQUIVALENCE_DIFFERENCE)" $(TAPS12_EQUIVALENCE)/case/run.log > $(TAPS12_EQUIVALENCE)/case/verdict.txt
+	cut -c1-160 $(TAPS12_EQUIVALENCE)/case/verdict.txt
 
 taps12-equivalence: $(TAPS12_EQUIVALENCE)/pass
 
