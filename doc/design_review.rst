@@ -429,7 +429,10 @@ that review and held.
        (``tests/mutants/hpu_template_store_tb.sv``) checks the store's pins in every cycle and kills
        the sign-off's control survivor 102, an extra read at step 0 that no port shows. The
        sign-off cannot take that bench, because it probes inside the design, so its control
-       score stays at 95.0%. ``make taps12-mutants`` kills 34 of 34 mutants.
+       score stays at 95.0%. ``make taps12-mutants`` kills 34 of 34 mutants. Final runs: the
+       sign-off of the closed layout (run 022) and ``make signoff`` from a clean checkout (run
+       023) pass ``templates`` on the RTL and both netlists; the watch bench and the mutants run
+       in CI.
    * - 35
      - The rewrite after a core reset overruns the ``STATUS`` window. Release 1.4 writes a pending
        template at ``clk`` edges 7 and 8 and acknowledges at edge 10, inside one ring period. A
@@ -443,7 +446,8 @@ that review and held.
      - ``core_reset`` at 941 ps, over 7 ring phases. The bench measures the acknowledge at ``clk``
        edge 11, and ``STATUS`` reads idle from the seventh or the eighth ring edge. The writes at
        edges 7, 8 and 9 were seen once by a probe on the store's pins outside the bench and are
-       not checked in every run.
+       not checked in every run. Final runs: ``core_reset`` passes in runs 022 and 023, on the RTL
+       and both netlists.
    * - 36
      - ``ID`` cannot tell the derivative from a 12-tap build of release 1.4. That build reads
        {0x48, 0x0C, ``NODE_ID``, 0x02} with W = 10 and four staging registers. Firmware that
@@ -454,7 +458,8 @@ that review and held.
        W by revision (section 12-tap derivative, table Template format by revision).
      - ``ring``: the bench reads ``ID`` (0x480C1103) and packs and writes a template by the
        interface's rule for the revision read. It runs on the derivative only, so the rule is
-       exercised for revision 0x03.
+       exercised for revision 0x03. Final runs: ``ring`` passes in runs 022 and 023, on the RTL
+       and both netlists.
    * - 37
      - The placement gate of 10% slack cannot be met. The filter lanes placed at +42.8, +11.9 and
        +22.5 ps at 941 ps (runs 001, 007 and 015) against 94 ps. At 12 taps W stays 16 with four
@@ -465,3 +470,5 @@ that review and held.
        no global-route overflow. A filter pipeline stage is the lever when that fails.
      - Trial record (run 020): placed worst slack +12.08 ps in the filter output lanes, slack by
        unit and port path, SLVT 14.8%, no overflow after global routing. No stage was needed.
+       Final runs: the closure (run 022) judged the ring node's region by the same gate and held
+       it, +13.97 ps, SLVT 18.2%, no overflow, and ``make signoff`` (run 023) rebuilt that layout.

@@ -2071,8 +2071,7 @@ the ``clk`` tree grows from 155 to 240 cells with 232 SLVT clock gates in place 
 commit with the ring node unguided gave 51.49 uW of standard-cell leakage after recovery against
 59.75 uW with the region: the region costs 8.3 uW, 5.4 uW of it in the clock network, whose cells
 leakage recovery does not touch. The ring node's ports have 5 ns budgets, so it gains no slack;
-it gains the plan's floorplan, short ring wires and a ``clk`` skew of 21.4 ps at SS in place of
-27.2 ps.
+it gains the plan's floorplan and short wires from the ring pins to their registers.
 
 *Hold at FF.* Hold is repaired in the clock-tree and route stages on global-route estimates.
 Detailed routing and extraction then took 1.7 ps from the worst FF hold in run 020, +10.21 ps

@@ -952,9 +952,11 @@ signs off the derivative after release 1.4.
      - The 34 mutants of the new lines, with the template store watch
    * - ``taps12-narrow``, ``taps12-narrow-case``
      - Release 1.4's netlist at its parameters, and its failing case
-   * - ``taps12-place``, ``taps12-equivalence``
+   * - ``taps12-place``, ``taps12-equivalence``, ``taps12-equivalence-case``
      - The flow to placement, and the placed netlist proved equal to the RTL, in two steps
-       through the synthesized netlist
+       through the synthesized netlist. The failing case ties the D pin of
+       ``u_input.hist_tready`` to the register's own output in a copy of the placed netlist and
+       must end in a difference; no answer fails it.
    * - ``taps12-early``
      - The sign-off command's early checks on the placed design
    * - ``taps12-check-floorplan``, ``taps12-check-floorplan-case``
@@ -1010,6 +1012,11 @@ Known gaps
 
 * Survivor 102 is killed only by the template store watch, outside the sign-off, so the
   sign-off's control figure stays at 95.0%.
+* The placed netlist's proof found no difference in 11 minutes when one AND2 of a filter
+  multiplier's partial products was made an OR2, the gate that the first failing case happened to
+  pick on the closed layout; the run was stopped. A change inside the multipliers may thus end
+  without an answer there, which fails, never passes. The sign-off's own equivalence is another
+  check and was not probed so.
 * The watch names the 12-tap memory path only. At release 1.4's parameters the store sits in
   the ``narrow`` branch, and nothing watches it.
 * The derivative's DRC in runs 020 and 022 ran the deck on 40 of the die's 200 windows.
