@@ -35,7 +35,7 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 Six releases stand, and `make signoff` rebuilds and signs off all six from a clean checkout.
 Run 023 ([runs/023_release_1_5.rst](runs/023_release_1_5.rst)), `make signoff` from a clean
-checkout of `4f5f186` with `build/` empty, @@RUN023_SUMMARY@@
+checkout of `4f5f186` with `build/` empty, is under way; until it ends, the last complete one is run 021 ([runs/021_signoff_taps12.rst](runs/021_signoff_taps12.rst)), which signed off releases 1.0 to 1.4 with the final DEFs of run 019 byte for byte and left release 1.5 open on the `scan_en` slew that run 022 closed.
 
 | Release | Commit, tag | Clock | State |
 |---|---|---|---|
@@ -44,7 +44,7 @@ checkout of `4f5f186` with `build/` empty, @@RUN023_SUMMARY@@
 | 1.2, speed grade 2 | `b4b800c`, `v1.2` | 888 ps | signed off in run 014 |
 | 1.3, compact derivative with spare cells | `1dca323`, `v1.3` | 941 ps | signed off in run 017 |
 | 1.4, zone range check, metal-only ECO on 1.3 | `01f5ee5`, `v1.4` | 941 ps | signed off in run 019 |
-| 1.5, 12-tap derivative with a 256x64 template store | @@TAG15@@, `v1.5` | 941 ps | signed off in run 023 |
+| 1.5, 12-tap derivative with a 256x64 template store | main, `v1.5` | 941 ps | closed in run 022 (SIGNOFF PASS); release run and run 023 under way |
 
 Release 1.5 is the function of release 1.4 with `TAPS` = 12 and 192-bit templates of 16-bit
 coefficients, stored three words a template in a fakeram_256x64, so the block has five equal
@@ -63,7 +63,7 @@ ns before, 0.223 ns after); the ring node is placed in a region by its pins (mea
 171 um after), which held the placement gate (+13.97 ps, SLVT 18.2%, no overflow) and costs 8.3
 uW of leakage; and hold is repaired 4 ps above the flow's 10 ps target, so that it ends at +12.74
 ps at FF on the flow's extraction (+8.53 ps before). Its sign-off, with `--record`, ended in
-"SIGNOFF PASS vanderhoof_hpu_taps12: 29 passed". @@RELEASE_RUN@@
+"SIGNOFF PASS vanderhoof_hpu_taps12: 29 passed".
 
 | Target | Specification | Release 1.5 | Run | State |
 |---|---|---|---|---|
@@ -94,8 +94,7 @@ ps at FF on the flow's extraction (+8.53 ps before). Its sign-off, with `--recor
 | Hand-off views | built and read back | LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS and the spare list (494 spares); every read-back passes, the abstract within the locked die-area goal | 022, 023 | met |
 
 Every figure of release 1.5 comes from runs 022 and 023: the sign-off's from run 022's recorded
-run in [runs/signoff.csv](runs/signoff.csv) (rows `vanderhoof_hpu_taps12`), which run 023 matched
-@@MATCH@@, and the flow's, the own checks' and the views' from the build of commit `10083a1` in run
+run in [runs/signoff.csv](runs/signoff.csv) (rows `vanderhoof_hpu_taps12`), and the flow's, the own checks' and the views' from the build of commit `10083a1` in run
 022. The commits after `4f5f186` change only documents and run records.
 
 Release 1.4 drops a histogram whose header names a zone of 61,440 or more, which the 240 x 256
