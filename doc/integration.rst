@@ -308,7 +308,7 @@ new, so the top needs a new slot. ``make taps12-views`` writes its views into
 them back as for 1.0: the abstract ``vanderhoof_hpu.lef``, Liberty at SS, TT and FF, the logical
 and physical netlists, the SPEF, the SDC of ``func`` and ``shift``, the pin list, the scan chains,
 the GDS and the spare list. The figures of this section come from run 022, whose final layout
-``make signoff`` rebuilt in run 023.
+``make signoff`` rebuilt in run 023 with the same figures.
 
 .. list-table::
    :header-rows: 1

@@ -1005,7 +1005,8 @@ testbench's runs left out. What runs there, and what runs elsewhere or not at al
        (``make taps12-extraction``, ``make taps12-scan-enable``)
    * - DRC
      - The deck on 40 of the die's 200 windows
-     - The other 160 windows are not checked
+     - Two more draws of 40 windows (``--seed 2`` and ``--seed 3``) passed on the same layout in
+       run 023; their overlap was not counted, and windows outside the three draws are not checked
 
 Known gaps
 ~~~~~~~~~~

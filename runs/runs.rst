@@ -218,6 +218,16 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 6,469 um2
+   * - 023
+     - ``31dadbc``
+     - ``make signoff`` of all six levels from a clean checkout, the 12-tap derivative from its own
+       synthesis, sign-off PASS; release run PASS
+     - +23.9 ps
+     - 0
+     - +12.5 ps
+     - 0
+     - 0
+     - 6,469 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
@@ -228,7 +238,7 @@ extraction, since that layout was not signed off. Rows 015 to 017 give the figur
 configuration, the derivative of release 1.1 in a die of 160.380 x 80.190 um, whose global
 route ends with no overflow, and rows 018 on those of the eco2 configuration, the metal-only ECO
 of release 1.4 on that layout, whose overflow is that of the compact's route, since only the
-patch's nets were routed again. Rows 020 to 022 give those of the taps12 configuration, the 12-tap
+patch's nets were routed again. Rows 020 to 023 give those of the taps12 configuration, the 12-tap
 derivative of release 1.5 in a die of 194.400 x 97.200 um, whose global route ends with no
 overflow.
 
