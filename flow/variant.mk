@@ -27,6 +27,9 @@ $(2)_GLOBAL_INPUTS ?= $$($(2)_GLOBAL)
 $(2)_PLACE ?= flow/detail_place.tcl
 $(2)_PLACE_INPUTS ?= $$($(2)_PLACE)
 $(2)_PLACE_REPORT ?= @grep -E "^(worst slack|tns)" $$($(2)_FLOW)/2_place.log
+$(2)_CTS ?= flow/cts.tcl
+$(2)_CTS_INPUTS ?= $$($(2)_CTS)
+$(2)_CTS_REPORT ?= @grep "^scene" $$($(2)_FLOW)/3_cts.log | tail -4
 
 .PHONY: $(1)-floorplan $(1)-place $(1)-checks-constraints $(1)-cts $(1)-route $(1)-finish $(1)-leakage \
     $(1)-early $(1)-check-floorplan
@@ -85,12 +88,13 @@ $(1)-check-floorplan: $$($(2)_FLOW)/2_place.odb
 	$$(call variant_floorplan_check,$(2),$$($(2)_FLOW)/2_place.def,$$($(2)_FLOW)/check_placement.log)
 	@tail -1 $$($(2)_FLOW)/check_placement.log
 
-# clock tree, route, finish and leakage recovery, as the flow's stages
+# clock tree, route, finish and leakage recovery, as the flow's stages; a layout may name its own
+# tree step in X_CTS, with its inputs in X_CTS_INPUTS
 $$($(2)_STAMPS)/cts: $$($(2)_FLOW)/2_place.odb FORCE
-	$$(call stamp,$$($(2)_FLOW)/2_place.odb $$($(2)_COMMON) $$(LATE) $$(LAYOUT_HOOKS) flow/cts.tcl,$$(LAYOUT))
+	$$(call stamp,$$($(2)_FLOW)/2_place.odb $$($(2)_COMMON) $$(LATE) $$(LAYOUT_HOOKS) $$($(2)_CTS_INPUTS),$$(LAYOUT))
 $$($(2)_FLOW)/3_cts.odb: $$($(2)_STAMPS)/cts
-	$$(call variant_stage,$(2),3_cts,flow/cts.tcl)
-	@grep "^scene" $$($(2)_FLOW)/3_cts.log | tail -4
+	$$(call variant_stage,$(2),3_cts,$$($(2)_CTS))
+	$$($(2)_CTS_REPORT)
 
 $$($(2)_STAMPS)/route: $$($(2)_FLOW)/3_cts.odb FORCE
 	$$(call stamp,$$($(2)_FLOW)/3_cts.odb $$($(2)_COMMON) $$(LATE) flow/route.tcl,$$(LAYOUT))
@@ -165,8 +169,10 @@ $(1)-views: $$($(2)_FINAL).gds
 	$$(if $$($(2)_VIEW_TARGETS),$$(MAKE) --no-print-directory $$($(2)_VIEW_TARGETS))
 	$$($(2)_MORE_VIEWS)
 
-# sign-off, after the build and own checks, then the views
+# sign-off, after the build and own checks, then the views; a level that another waits for marks
+# its start
 signoff-$(1): $(1)-gds $$($(2)_SIGNOFF_NEEDS) $(1)-checks
+	@touch $$($(2))/signoff.started
 	sha256sum $$(addsuffix .def,$$($(2)_START) $$($(2)_FINAL))
 	$$(SIGNOFF_$(2)) --out build/signoff/$(1) -j 8
 	$$(MAKE) --no-print-directory $$($(2)_SIGNOFF_VIEWS)
