@@ -147,9 +147,11 @@ FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=
 # 12-tap derivative in the other, with the sources and syntheses that both streams read made
 # first. Each level's lines are marked with its start and end; the first stream's log follows the
 # second's.
-SIGNOFF_STREAMS = "eco1 grade2" "compact eco2 taps12"
-signoff_level = echo "level $(1): start $$(date -u +%T)"; $(MAKE) --no-print-directory signoff-$(1) \
-    && echo "level $(1): end $$(date -u +%T)"
+# The low-power derivative builds after grade 2 in the first stream, and its sign-off, which
+# compares its pins with the 12-tap derivative's final layout, waits until that layout stands.
+SIGNOFF_STREAMS = "eco1 grade2 lowpower" "compact eco2 taps12"
+signoff_level = echo "level $(1): start $$(date -u +%T)"; $(MAKE) --no-print-directory SLOT_WAIT=1 signoff-$(1) \
+    && echo "level $(1): end $$(date -u +%T)" || { touch build/signoff/$(1).failed; exit 1; }
 
 signoff: gds
 	@echo "level 1.0: start $$(date -u +%T)"
@@ -158,8 +160,9 @@ signoff: gds
 	$(MAKE) --no-print-directory $(FINAL_CHECKS) scan-shift reset-x check-utilization check-vt check-skew \
 	    report-leakage check-views check-views-case
 	@echo "level 1.0: end $$(date -u +%T)"
-	$(MAKE) --no-print-directory grade2-source taps12-source eco1-synth eco2-synth
+	$(MAKE) --no-print-directory grade2-source taps12-source lowpower-source eco1-synth eco2-synth
 	@mkdir -p build/signoff
+	@rm -f build/signoff/*.failed build/*/signoff.started
 	@set -- $(SIGNOFF_STREAMS); \
 	{ for level in $$1; do $(call signoff_level,$$level) || exit 1; done; } > build/signoff/stream_1.log 2>&1 & first=$$!; \
 	status=0; for level in $$2; do $(call signoff_level,$$level) || { status=1; break; }; done; \
@@ -217,13 +220,14 @@ picture: $(PICTURE_DEF)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# CI runs in five streams side by side: the mutant proofs, speed grade 2, releases 1.1, 1.3 and 1.4,
-# the 12-tap derivative, and release 1.0 in the foreground. The sources and syntheses that two
-# streams read are made first, so that each stream only builds in its own folders.
+# CI runs in six streams side by side: the mutant proofs, speed grade 2, releases 1.1, 1.3 and 1.4,
+# the 12-tap derivative, the low-power derivative, and release 1.0 in the foreground. The sources
+# and syntheses that two streams read are made first, so that each stream only builds in its own
+# folders.
 CI_LOGS = build/ci
-CI_STREAMS = ci-grade2 ci-releases taps12-ci
+CI_STREAMS = ci-grade2 ci-releases taps12-ci lowpower-ci
 
-ci: grade2-source taps12-source eco1-synth eco2-synth
+ci: grade2-source taps12-source lowpower-source eco1-synth eco2-synth
 	@mkdir -p $(FORMAL) $(CI_LOGS)
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE= > $(FORMAL)/mutant_proofs.log 2>&1 & proofs=$$!; \
 	pids=; for stream in $(CI_STREAMS); do \
@@ -246,7 +250,7 @@ ci-grade2: grade2-ci
 ci-releases: eco1-bench eco1-equivalence-synthesis compact-ci eco2-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) $(LOWPOWER) build/signoff
 
 include flow/views.mk
 include flow/variant.mk
@@ -255,4 +259,5 @@ include grade2/grade2.mk
 include compact/compact.mk
 include eco2/eco2.mk
 include taps12/taps12.mk
+include lowpower/lowpower.mk
 include tests/mutants.mk
