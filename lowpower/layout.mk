@@ -110,6 +110,7 @@ python3 scripts/check_vt.py --exclude spare_ $(LOWPOWER_FLOW)/6_final.def
 endef
 LOWPOWER_CHECK_TARGETS = lowpower-spares lowpower-spares-case lowpower-macro-clocks lowpower-macro-clocks-case
 LOWPOWER_VIEW_TARGETS = lowpower-spares
+LOWPOWER_MORE_VIEWS = $(MAKE) --no-print-directory lowpower-measure
 
 # The sign-off compares the pins and outline with the 12-tap derivative's final layout. In make
 # signoff that layout is built in the other stream (SLOT_WAIT), so the sign-off waits until that

@@ -104,3 +104,4 @@ lowpower-ci: lowpower-bench lowpower-mutants lowpower-place lowpower-equivalence
 
 include lowpower/layout.mk
 include lowpower/mutants.mk
+include lowpower/measure.mk
