@@ -14,9 +14,12 @@ LOWPOWER_FLOORPLAN_INPUTS = lowpower/floorplan.tcl taps12/spare_grid.tcl flow/pi
 LOWPOWER_FLOORPLAN_REPORT = @grep -E "^(outline|fence|band)" $(LOWPOWER_FLOW)/1_floorplan.log
 LOWPOWER_CHECK_FLOORPLAN_LINES = ^(utilization|spares|outline)
 
-LOWPOWER_SCAN = taps12/scan_chains.tcl
-LOWPOWER_SCAN_INPUTS = taps12/scan_chains.tcl taps12/ring_region.tcl compact/spares.tcl flow/scan_stitch.tcl
-LOWPOWER_SCAN_REPORT = @grep -E "^region|^spare ring|^scan chain" $(LOWPOWER_FLOW)/2_1_scan.log; grep -c "^spare group" $(LOWPOWER_FLOW)/2_1_scan.log
+# first placement, spare cells and scan chains, without release 1.5's region for the ring node: with
+# a tree fitted to it the region still cost 8.1 uW of leakage after recovery, for no slack, since
+# the ring ports have 5 ns budgets
+LOWPOWER_SCAN = compact/scan_chains.tcl
+LOWPOWER_SCAN_INPUTS = compact/scan_chains.tcl compact/spares.tcl flow/scan_stitch.tcl
+LOWPOWER_SCAN_REPORT = @grep -E "^spare ring|^scan chain" $(LOWPOWER_FLOW)/2_1_scan.log; grep -c "^spare group" $(LOWPOWER_FLOW)/2_1_scan.log
 
 LOWPOWER_GLOBAL = compact/global_place.tcl
 LOWPOWER_PLACE = taps12/detail_place.tcl

@@ -15,4 +15,7 @@ set slot_core {190.080 92.880 2.160}
 # feed the SRAM.
 set sram_gate_reach 80
 set macro_clock_bound 25
-set tree_clustering {}
+# Release 1.5's leaf nets hold 22 to 46 register sinks (median 37.5) over 12 to 58 um (median
+# 23 um). Clusters are filled up to 64 sinks over 60 um, which covers the widest measured spread,
+# so that fewer, fuller leaf buffers serve the same sinks.
+set tree_clustering {-sink_clustering_size 64 -sink_clustering_max_diameter 60}
