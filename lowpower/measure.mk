@@ -1,4 +1,5 @@
-# power by group and unit, clock gating, SRAM clocks and the clock network by level, of release
+# power by group and unit, clock gating, SRAM clocks, the clock network by level and the slack of
+# the SRAM paths by mode and corner, of release
 # 1.5 and of the low-power layout; release 1.5's may be measured from another build, as in
 # make lowpower-measure-release15 TAPS12_SIGNOFF_OUT=/path/signoff/taps12 TAPS12_FLOW=/path/taps12/flow
 TAPS12_SIGNOFF_OUT ?= build/signoff/taps12
@@ -18,8 +19,10 @@ define lowpower_measure
 python3 scripts/power_by_unit.py $(1)/power/instances.tsv $(1)/activity/activity.tcl $(2)/6_final.v \
     --estimates-mw $(LOWPOWER_ESTIMATES_MW) --figures $(1)/report.json > $(3)/power_by_unit.txt
 python3 scripts/clock_network.py $(2)/6_final.def $(1)/power/instances.tsv > $(3)/clock_network.txt
+python3 scripts/macro_paths.py $(1) > $(3)/macro_paths.txt
 @sed '/^Clock gates, with/,$$d' $(3)/power_by_unit.txt
 @sed '/^Leaf nets/,$$d' $(3)/clock_network.txt
+@cat $(3)/macro_paths.txt
 endef
 
 lowpower-measure-release15:
@@ -28,9 +31,10 @@ lowpower-measure-release15:
 lowpower-measure:
 	$(call lowpower_measure,$(LOWPOWER_SIGNOFF_OUT),$(LOWPOWER_FLOW),$(LOWPOWER_MEASURE)/final)
 
-# release 1.5's inputs spoiled four ways must each fail with their own message: the power table
+# release 1.5's inputs spoiled five ways must each fail with their own message: the power table
 # with a line cut short, the activity without a clock gate's enable, the DEF without the ring_clk
-# port, and the DEF with the root buffer's input also on its own output net
+# port, the DEF with the root buffer's input also on its own output net, and a sign-off folder
+# without the shift mode's timing
 LOWPOWER_MEASURE_CASE = $(LOWPOWER_MEASURE)/case
 
 lowpower-measure-case:
@@ -52,3 +56,8 @@ lowpower-measure-case:
 	! python3 scripts/clock_network.py $(LOWPOWER_MEASURE_CASE)/loop.def $(TAPS12_SIGNOFF_OUT)/power/instances.tsv \
 	    > /dev/null 2> $(LOWPOWER_MEASURE_CASE)/loop.log
 	grep "net loop through clknet_0_clk from clk$$" $(LOWPOWER_MEASURE_CASE)/loop.log
+	@mkdir -p $(LOWPOWER_MEASURE_CASE)/no_shift/timing
+	rm -rf $(LOWPOWER_MEASURE_CASE)/no_shift/timing/func
+	cp -r $(TAPS12_SIGNOFF_OUT)/timing/func $(LOWPOWER_MEASURE_CASE)/no_shift/timing/
+	! python3 scripts/macro_paths.py $(LOWPOWER_MEASURE_CASE)/no_shift > /dev/null 2> $(LOWPOWER_MEASURE_CASE)/no_shift.log
+	grep "no_shift/timing/shift/SS/sta.tsv not found" $(LOWPOWER_MEASURE_CASE)/no_shift.log

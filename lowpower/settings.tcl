@@ -15,7 +15,7 @@ set slot_core {190.080 92.880 2.160}
 # feed the SRAM.
 set sram_gate_reach 80
 set macro_clock_bound 25
-# Release 1.5's leaf nets hold 22 to 46 register sinks (median 37.5) over 12 to 58 um (median
-# 23 um). Clusters are filled up to 64 sinks over 60 um, which covers the widest measured spread,
-# so that fewer, fuller leaf buffers serve the same sinks.
-set tree_clustering {-sink_clustering_size 64 -sink_clustering_max_diameter 60}
+# The tree keeps the builder's own clustering. Release 1.5's leaf nets hold 22 to 46 sinks over
+# 12 to 58 um, bound by the leaf buffer's load rather than by a cluster limit, and clusters
+# bounded from that spread gave as many tree buffers or more at twice the skew in run 024.
+set tree_clustering {}
