@@ -82,6 +82,23 @@ vanderhoof_hpu_grade2,setup_slack_ns,0.043061
 vanderhoof_hpu_grade2,synth_cells,29223
 vanderhoof_hpu_grade2,timed_endpoints,36974
 vanderhoof_hpu_grade2,wire_length_um,215519
+vanderhoof_hpu_lowpower,bench_cycles,10635
+vanderhoof_hpu_lowpower,bench_cycles_per_histogram,520
+vanderhoof_hpu_lowpower,bench_cycles_per_histogram_limit_1,520
+vanderhoof_hpu_lowpower,bench_cycles_per_histogram_limit_4,520
+vanderhoof_hpu_lowpower,cell_area_um2,6441.4
+vanderhoof_hpu_lowpower,core_area_um2,17654.6
+vanderhoof_hpu_lowpower,die_area_um2,18895.7
+vanderhoof_hpu_lowpower,excepted_endpoints,2375
+vanderhoof_hpu_lowpower,exceptions,10
+vanderhoof_hpu_lowpower,hold_slack_ns,0.010883
+vanderhoof_hpu_lowpower,max_delays_ns,10.941
+vanderhoof_hpu_lowpower,period_ns,0.941
+vanderhoof_hpu_lowpower,power_mw,29.2758
+vanderhoof_hpu_lowpower,setup_slack_ns,0.024165
+vanderhoof_hpu_lowpower,synth_cells,35222
+vanderhoof_hpu_lowpower,timed_endpoints,41991
+vanderhoof_hpu_lowpower,wire_length_um,271943
 vanderhoof_hpu_taps12,bench_cycles,10635
 vanderhoof_hpu_taps12,bench_cycles_per_histogram,520
 vanderhoof_hpu_taps12,bench_cycles_per_histogram_limit_1,520
