@@ -36,7 +36,9 @@ $(call lowpower_mutant,input_scan_high,vanderhoof_hpu.v,hpu_macro_clock_tb,workl
 $(call lowpower_mutant,sequencer_scan_low,vanderhoof_hpu.v,hpu_macro_clock_tb,shift,/ u_sequencer (/$(lowpower_comma)/);/ s/(scan_en)/(1\x27b0)/)
 $(call lowpower_mutant,sequencer_scan_high,vanderhoof_hpu.v,hpu_macro_clock_tb,workload,/ u_sequencer (/$(lowpower_comma)/);/ s/(scan_en)/(1\x27b1)/)
 
-# scan_en into the wrappers
+# scan_en into the wrappers; bank_3_scan_inverted is the sign-off's survivor, the test enable
+# inverted at bank 3's gate alone, whose SRAM then clocks in every cycle
+$(call lowpower_mutant,bank_3_scan_inverted,hpu_input.v,hpu_macro_clock_tb,workload,s/\.test_enable  (scan_en)/.test_enable  ((b == 3) ^ scan_en)/)
 $(call lowpower_mutant,bank_scan_low,hpu_input.v,hpu_macro_clock_tb,shift,s/\.test_enable  (scan_en)/.test_enable  (1\x27b0)/)
 $(call lowpower_mutant,template_scan_low,hpu_sequencer.v,hpu_macro_clock_tb,shift,s/\.test_enable  (scan_en)/.test_enable  (1\x27b0)/)
 
