@@ -151,7 +151,7 @@ FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=
 # compares its pins with the 12-tap derivative's final layout, waits until that layout stands.
 SIGNOFF_STREAMS = "eco1 grade2 lowpower" "compact eco2 taps12"
 signoff_level = echo "level $(1): start $$(date -u +%T)"; $(MAKE) --no-print-directory SLOT_WAIT=1 signoff-$(1) \
-    && echo "level $(1): end $$(date -u +%T)" || { touch build/signoff/$(1).failed; exit 1; }
+    && echo "level $(1): end $$(date -u +%T)" && touch build/signoff/$(1).done || { touch build/signoff/$(1).failed; exit 1; }
 
 signoff: gds
 	@echo "level 1.0: start $$(date -u +%T)"
@@ -162,7 +162,7 @@ signoff: gds
 	@echo "level 1.0: end $$(date -u +%T)"
 	$(MAKE) --no-print-directory grade2-source taps12-source lowpower-source eco1-synth eco2-synth
 	@mkdir -p build/signoff
-	@rm -f build/signoff/*.failed build/*/signoff.started
+	@rm -f build/signoff/*.failed build/signoff/*.done build/*/signoff.started
 	@set -- $(SIGNOFF_STREAMS); \
 	{ for level in $$1; do $(call signoff_level,$$level) || exit 1; done; } > build/signoff/stream_1.log 2>&1 & first=$$!; \
 	status=0; for level in $$2; do $(call signoff_level,$$level) || { status=1; break; }; done; \

@@ -5,7 +5,7 @@ LOWPOWER_SETTINGS = SETTINGS=lowpower/settings.tcl
 LOWPOWER_COMMON = $(COMMON) taps12/settings.tcl lowpower/settings.tcl
 LOWPOWER_NETLIST = $(LOWPOWER_SYNTH)/$(DESIGN).v
 
-.PHONY: lowpower-slot lowpower-units lowpower-congestion lowpower-scan-enable lowpower-spares lowpower-spares-case \
+.PHONY: lowpower-slot lowpower-abstract lowpower-units lowpower-congestion lowpower-scan-enable lowpower-spares lowpower-spares-case \
     lowpower-picture lowpower-macro-clocks lowpower-macro-clocks-case lowpower-power lowpower-clock-network
 
 LOWPOWER_FLOORPLAN = lowpower/floorplan.tcl
@@ -113,7 +113,23 @@ python3 scripts/check_vt.py --exclude spare_ $(LOWPOWER_FLOW)/6_final.def
 endef
 LOWPOWER_CHECK_TARGETS = lowpower-spares lowpower-spares-case lowpower-macro-clocks lowpower-macro-clocks-case
 LOWPOWER_VIEW_TARGETS = lowpower-spares
-LOWPOWER_MORE_VIEWS = $(MAKE) --no-print-directory lowpower-measure
+LOWPOWER_MORE_VIEWS = $(MAKE) --no-print-directory lowpower-abstract lowpower-measure
+
+# the abstract's pins and size against release 1.5's, whose views the other stream of make signoff
+# writes after its sign-off (SLOT_WAIT)
+lowpower-abstract:
+	@if [ -n "$(SLOT_WAIT)" ]; then \
+	    for minute in $$(seq 60); do \
+	        [ -f build/signoff/taps12.done ] && break; \
+	        ls build/signoff/*.failed > /dev/null 2>&1 && { echo "lowpower-abstract: a level of the other stream failed"; exit 1; }; \
+	        sleep 60; \
+	    done; \
+	fi
+	python3 scripts/compare_lef_pins.py $(TAPS12)/views/$(DESIGN).lef $(LOWPOWER)/views/$(DESIGN).lef
+	grep -m 1 "^ *SIZE " $(TAPS12)/views/$(DESIGN).lef > $(LOWPOWER)/views/checks/size_release15.txt
+	grep -m 1 "^ *SIZE " $(LOWPOWER)/views/$(DESIGN).lef > $(LOWPOWER)/views/checks/size.txt
+	cmp $(LOWPOWER)/views/checks/size_release15.txt $(LOWPOWER)/views/checks/size.txt
+	@cat $(LOWPOWER)/views/checks/size.txt
 
 # The sign-off compares the pins and outline with the 12-tap derivative's final layout. In make
 # signoff that layout is built in the other stream (SLOT_WAIT), so the sign-off waits until that
