@@ -472,3 +472,62 @@ that review and held.
        unit and port path, SLVT 14.8%, no overflow after global routing. No stage was needed.
        Final runs: the closure (run 022) judged the ring node's region by the same gate and held
        it, +13.97 ps, SLVT 18.2%, no overflow, and ``make signoff`` (run 023) rebuilt that layout.
+
+
+Release 1.6
+-----------
+
+The plan of release 1.6, the power recovery on the 12-tap derivative, was reviewed against the
+requirements, the plan, release 1.5's tree step and its run records before design work. Its
+findings are numbered 38 to 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 38
+     - The macro's clock gate drives its 25 fF pin alone, and the released tree step cannot take
+       it. The wrapper's ``clock_gate`` is an ICGx1, the only size synthesis allows, and the tree
+       builder skips a net with one sink, so the gate would give the pin a 357 ps edge at SS and
+       180 ps of delay. ``flow/cts.tcl`` looks for register leaves on the macro's old clock net,
+       which is now the gate's output with none, and rejoining the pin to a trunk would bypass the
+       gate.
+     - high
+     - The level's own tree step (``lowpower/cts.tcl``) places each gate beside its SRAM, feeds it
+       from the tree near the nearest register leaf and drives the pin through a leaf buffer of
+       the tree's type. ``flow/cts.tcl`` is unchanged for the earlier levels.
+     - Sign-off of the low-power layout (run 024): electrical and timing items pass, and the SRAM
+       clock pins see 26.0 to 27.6 ps at SS on the sign-off's extraction. The six earlier final
+       DEFs byte for byte in ``make signoff`` (run 025).
+   * - 39
+     - Timing read at placement, where the gate is invisible, misses the path that moves. After
+       the tree the SRAM clock comes a gate's delay after its register leaf, and the 50 ps hold of
+       the 370 SRAM inputs on about 180 nets is then measured against that later clock, on the
+       order of 1,000 hold buffers in the 8 um pin channels. Run 002 met the same 75 ps once.
+     - medium
+     - The gate's feed is chosen so that the SRAM clock arrives within 25 ps of the mean arrival
+       of the registers that feed it, checked on extraction at SS and FF
+       (``make lowpower-macro-clocks``, with a failing case). Hold at the SRAM inputs, the read
+       data and the chip enables are read after the tree in both modes at SS and FF, and the hold
+       buffers are counted against release 1.5's.
+     - Run 024: the SRAM clocks arrive +6.0 to +13.0 ps after their registers at SS and -2.7 to
+       +2.8 ps at FF. Hold at the SRAM inputs is +91.8 ps at SS and +16.7 ps at FF (release 1.5:
+       +104.1 and +16.9 ps), read data +585.4 ps at SS, the chip enables into the gates +217.8 ps
+       of setup and +124.1 ps of hold. 132 hold buffers lie on the SRAM input paths, against 55.
+   * - 40
+     - Register gating was aimed at registers that synthesis already gates: the coefficient,
+       template, header, configuration and candidate registers all load under an enable, and
+       synthesis turns every enabled bank into a gate. The flops on the free clock are the
+       beat register and the corrector's and filter's pipeline stages.
+     - low
+     - The list is replaced by what the measurement by unit finds, and a gate is added only where
+       it shows a gain. The power target does not count on this lever.
+     - Run 024: power by group and unit before and after from the sign-off's power report, with
+       the gated share of flops by unit (56.9% in all, 21.1% in the filter and 24.3% in the
+       corrector). The free stages are valid in 76.5% of the cycles, where a gate would cost 0.51
+       uW for each flop and save at most 0.30 uW, so none is added.

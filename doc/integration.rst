@@ -423,6 +423,77 @@ RVT, and the 38 flops with their clock net, clock and scan chain. The rules of s
 hold: a gate is taken by cutting its input from the group's tie net, a flop by rewiring its D and
 its load, and its clock and scan stay as they are.
 
+Low-power derivative
+--------------------
+
+Release 1.6, the low-power derivative, is release 1.5 with each SRAM's clock gated by its chip
+enable, laid out again from its own synthesis in release 1.5's slot. Its outline, pins, pin order,
+ports, supply straps, macro places and orientations, clocks, modes and port delays are those of
+release 1.5 in the tables of section 12-tap derivative, so the top places it in release 1.5's slot
+with the same routes to its pins. What firmware sees does not change: ``ID`` reads revision 0x03,
+and the registers, latencies and the 520 cycles of a histogram are release 1.5's. ``make
+lowpower-views`` writes its views into ``build/lowpower/views`` under the file names of section
+Views, from the final layout, and reads them back as for 1.0. Its abstract's outline and pins equal
+release 1.5's, which the sign-off's frozen check confirms against release 1.5's final DEF. The
+figures of this section come from run 024.
+
+Each SRAM's clock now comes from a clock gate beside its clock pin, ``clock_gate`` in the
+``sram_256x64`` wrapper (``u_input.g_bank[0..3].u_bank.u_clock_gate.u_icg`` and
+``u_sequencer.wide.u_template.u_clock_gate.u_icg``), through a BUFx12f leaf buffer,
+``sram_clock_buffer_0`` to ``_4``. The gate opens in a cycle whose chip enable is high and in every
+cycle with ``scan_en`` high, so an SRAM sees a clock edge only when it is read or written, or in
+shift. Its read data holds between accesses, and no logic reads it there. Each SRAM clock arrives
++6.0 to +13.0 ps after the mean of the registers that feed it at SS and -2.7 to +2.8 ps at FF, on
+extraction, within the bound of 25 ps, and the clock pins see edges of 26.0 to 27.6 ps at SS. The
+mean ``clk`` insertion delay at the registers is 200.8 ps at SS and 115.1 ps at FF (release 1.5:
+222.1 and 127.2 ps), and the port registers lie within -8.0 to +11.1 ps of the mean at SS. The
+ring node has no region of its own in this layout, and its registers still lie by the ring pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5
+     - Low-power derivative
+   * - Die, pins, macros
+     - 194.400 x 97.200 um, 18,895.68 um2; 818 signal pins; five fakeram_256x64
+     - the same
+   * - Cells at synthesis, placed at the end, of which spares
+     - 35,204, 39,933, 494
+     - 35,227, 39,762, 494
+   * - Setup at SS, ``func`` and ``shift``
+     - +23.9 ps, +535.8 ps
+     - +24.2 ps, +536.8 ps
+   * - Setup at TT and FF, ``func``
+     - +251.0 ps, +323.1 ps
+     - +217.9 ps, +305.5 ps
+   * - Hold at SS, TT and FF, both modes
+     - +30.0, +20.0, +12.5 ps
+     - +30.6, +20.0, +10.9 ps
+   * - ``clk`` skew at SS and FF, with the SRAM clock pins, on extraction
+     - 21.4 ps, 16.1 ps
+     - 35.9 ps, 18.2 ps
+   * - Vt shares without spares, SLVT, LVT, RVT
+     - 7.8%, 13.0%, 79.2%
+     - 7.3%, 12.1%, 80.5%
+   * - Standard-cell leakage at TT, before and after recovery
+     - 73.99, 59.75 uW
+     - 63.21, 49.00 uW
+   * - Power at TT, of which SRAMs (views' own power plus the estimates)
+     - 42.10 mW, 29.97 mW
+     - 29.28 mW, 17.86 mW
+   * - Static IR drop
+     - 1.46%
+     - 0.80%
+
+The power is the sign-off's on its sustained workload, in which each bank is accessed in 19.1% of
+the cycles and the template store in 0.56%. Of the SRAMs' 17.86 mW, 15 mW are the sign-off's
+estimates of 3 mW for each macro, which it adds to the views' own power and which no design change
+moves, and 2.86 mW are the views' own, mostly their clock-edge charge. A workload that reads or
+writes the SRAMs more often draws more, about 2.86 mW for each SRAM clocked in every cycle. The
+input port paths from ``echo_tready`` have 33 ps less setup slack at TT than in release 1.5,
+because the smaller tree clocks their registers earlier, and keep +217.9 ps.
+
 Macro
 -----
 
@@ -851,4 +922,7 @@ What the top must check again
 * The IR drop from the real bumps, through the top's grid, onto the 33 M9 straps.
 * DRC and LVS of the merged GDS with the real SRAM layouts in place of the black boxes.
 * SRAM timing and power with characterized views at every corner.
+* For the low-power derivative, the SRAM clocks' arrival against their registers with the top's
+  clock tree and the SRAMs' characterized views, since hold at the SRAM inputs follows it, and
+  the SRAM power on the SoC's own workload, since the gated clocks make it follow the access rate.
 * The shift mode against the tester's timing, and pattern generation with the scan-chain file.

@@ -2147,3 +2147,110 @@ different registers, 6.5 ps apart.
 The sign-off of the closed layout (run 022, with ``--record``) ended in "SIGNOFF PASS
 vanderhoof_hpu_taps12: 29 passed", and ``make signoff`` from a clean checkout rebuilt it and
 releases 1.0 to 1.4 in run 023.
+
+Release 1.6: power recovery
+---------------------------
+
+Release 1.5 draws 42.10 mW at TT on the sustained workload. Release 1.6 is release 1.5 with each
+SRAM's clock gated by its chip enable, laid out again from its own synthesis in release 1.5's slot:
+the same function, ``ID`` (revision 0x03), register map, latencies and 520 cycles a histogram, the
+same outline, pins, pin order, macro places and orientations, grid and spare grid, and the same
+clocks, modes, port delays and limits. An SoC drops it into the slot of release 1.5. Its files are
+under ``lowpower/``, its stages run under ``build/lowpower``, and it is signed off in its own
+configuration, ``vanderhoof_hpu_lowpower``, with a goal of at most 32.0 mW on power. The bench,
+model and tests are release 1.5's, unchanged.
+
+Measurement
+~~~~~~~~~~~
+
+The sign-off's power report of release 1.5 gives power by instance and the pins' activity on the
+workload. Grouped as the sign-off groups them (run 024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Power at TT
+   * - SRAMs, the views' own
+     - 14.974 mW, of which 14.3 mW the charge of 1.345 pJ on each clock edge
+   * - SRAMs, the sign-off's estimates
+     - 15.000 mW
+   * - Clock network, 893 cells
+     - 4.181 mW
+   * - Flops
+     - 5.286 mW
+   * - Other logic
+     - 2.659 mW
+
+The SRAM clocks run in every cycle, while each bank is read or written in 19.1% of the cycles and
+the template store in 0.56%. Synthesis gates 56.9% of the flops. The flops on the free clock are
+the filter's and the corrector's pipeline stages, valid in 76.5% of the cycles, where a gate would
+cost about 0.51 uW for each flop, as the gates of ``u_peak`` at that duty do, and save at most
+0.30 uW. The SRAM clocks are therefore the one lever, and no register gating is added.
+
+Changes
+~~~~~~~
+
+Each ``sram_256x64`` wrapper takes its macro's clock through a ``clock_gate`` (an ICGx1) enabled
+by the macro's chip enable, with ``scan_en`` as its test enable like the pass-through stages'
+gates. A macro sees a clock edge only in a cycle that reads or writes it, and in every shift
+cycle. Its read data then holds between accesses, where the bench's SRAM model gave X, and no
+logic reads it there.
+
+The gate cannot drive the 25 fF clock pin alone (357 ps at SS against the 320 ps limit), and the
+released tree step looks for register leaves on the macro's clock net, which is now the gate's
+output. The level therefore has its own tree step, ``lowpower/cts.tcl``. It takes the gates and
+their SRAMs off the clock, builds the tree, and then places each gate 4 um from its SRAM's clock
+pin with a leaf buffer of the tree's type between them, 2 um from the pin. The gate is fed from the
+net above the register leaf nearest the pin, as release 1.5 fed the SRAM, and is then moved once
+to the clock net within 80 um whose arrival, with the gate's and the buffer's delay, is nearest the
+mean arrival of the ``clk`` registers that feed the SRAM. The bound is 25 ps at SS and at FF, on
+extraction, and ``make lowpower-macro-clocks`` checks it on the final layout. A clock within that
+bound keeps hold at the 370 SRAM inputs where it was, so repair adds no wave of hold buffers to the
+8 um pin channels.
+
+The tree itself is measured by domain and level. Release 1.5 had 264 tree buffers, 69 more than
+release 1.6 builds without the ring node's region, and its leaf nets hold 22 to 46 sinks over 12
+to 58 um, bound by the leaf buffer's load. Clusters bounded from that spread (46 sinks over 58
+um, 64 over 60 um) gave more tree buffers or twice the skew, so the tree keeps the builder's own
+clustering. With a tree fitted to it the ring node's region still cost 8.1 uW of leakage after
+recovery, for no slack, since the ring ports have 5 ns budgets, so the region is dropped. The
+placement gate of release 1.5 holds without it: +11.22 ps at SS, SLVT 10.5%, no overflow.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.5 (run 023)
+     - Release 1.6 (run 024)
+   * - Power at TT, SRAM estimates included
+     - 42.10 mW
+     - 29.28 mW
+   * - SRAMs, the views' own
+     - 14.97 mW
+     - 2.86 mW
+   * - Standard cells (clock, flops, other logic)
+     - 12.13 mW (4.18, 5.29, 2.66)
+     - 11.41 mW (3.60, 5.21, 2.61)
+   * - Standard-cell leakage at TT, after recovery
+     - 59.75 uW
+     - 49.00 uW
+   * - Tree buffers, ``clk`` and ``ring_clk``
+     - 235, 29
+     - 170, 25
+   * - SRAM clocks against their registers, SS and FF
+     - +0.5 to +4.4 ps, -0.6 to +3.7 ps
+     - +6.0 to +13.0 ps, -2.7 to +2.8 ps
+   * - Hold buffers, on SRAM input paths
+     - 1,560, 55
+     - 1,597, 132
+   * - Setup at SS, hold at FF
+     - +23.9 ps, +12.5 ps
+     - +24.2 ps, +10.9 ps
+
+The SRAM gates recovered 12.11 mW of the views' power and cost 4.3 uW, with 15.0 uW in their leaf
+buffers, which drew 98.3 uW before. The smaller tree recovered most of the clock group's 0.59 mW
+and the leakage. The 15 mW of the sign-off's estimates stay, since no design change moves them.

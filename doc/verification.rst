@@ -1023,3 +1023,141 @@ Known gaps
 * The derivative's DRC in runs 020 and 022 ran the deck on 40 of the die's 200 windows.
 * The SRAM views are typical only, as in the earlier releases (Vanderhoof-HPU integration,
   section SRAM views).
+
+Release 1.6
+-----------
+
+The bench, model, vectors and tests of release 1.6, the low-power derivative, are release 1.5's,
+unchanged: make applies the patches of releases 1.1, 1.4 and 1.5 and then ``lowpower/rtl.patch``,
+which changes the RTL alone, under ``build/lowpower``. Release 1.5's bench reads its vectors from
+the 12-tap build, which make therefore prepares first. The function is release 1.5's, so every
+run of release 1.5 applies as it stands. What is new is that each SRAM's clock runs only in a
+cycle that reads or writes it, and in shift, and that its read data holds between accesses where
+the SRAM model gave X. No output of the bench depends on either.
+
+The sign-off command gives these figures in the lowpower configuration (run 024):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Both benches
+     - The design's own bench, which binds at a release
+   * - Bench
+     - 16 of 16
+     - 16 of 16
+   * - Lines
+     - 100% (678 of 678)
+     - 100%
+   * - Branches
+     - 99.39% (326 of 328)
+     - 98.8%
+   * - Mutants over all modules
+     - 29 of 30 caught (96.7%)
+     - 96.7%
+   * - Mutants in control logic
+     - 19 of 20 caught (95.0%), 1 more proved equivalent
+     - 95.0%
+   * - Bench on the synthesized and final netlists
+     - 24 of 24, each from three random starts and from all ones
+     - 24 of 24
+
+The two uncovered branches and control survivor 102 are release 1.5's. The new survivor is
+mutant 14 of the draw over all modules, the test enable inverted at the clock gate of bank 3. Its
+SRAM then clocks in every cycle, as in release 1.5, and no port shows it. The macro clock bench
+below kills the same change (``bank_3_scan_inverted``).
+
+Macro clock bench
+~~~~~~~~~~~~~~~~~
+
+``lowpower/macro_clock_tb.sv`` instantiates the top-level testbench and counts, for each of the
+five SRAMs, the rising edges at its clock pin and the cycles of ``clk`` whose chip enable is high.
+It checks in every cycle that an edge comes exactly when the chip enable or ``scan_en`` is high,
+and at the end that the edges equal the accesses. With ``+shift_cycles=N`` it holds both resets,
+forces ``scan_en`` high on the design's port net for N cycles with the image input idle, and
+requires N edges and no access at each SRAM. It reaches inside the design by hierarchical name,
+which the sign-off's bench may not do, so it runs in ``make lowpower-mutants`` alone. On the
+unchanged RTL it passes every test of the sign-off's bench and the shift test at N = 64. On
+``workload`` each bank sees 2,048 edges for 2,048 accesses in 10,701 counted cycles and the
+template store 60 for 60. Release 1.5's RTL, run once by hand, gives 10,701 edges at every SRAM
+and fails.
+
+Mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lowpower-mutants`` (``lowpower/mutants.mk``, in CI) makes 12 mutants of the release 1.6
+lines, each a sed edit of the patched RTL run on one named test, and all 12 are killed. The gate
+enabled always or by ``scan_en`` alone, the macro clocked by ``clk`` directly, ``scan_en`` tied
+high at either unit, and the sign-off's survivor 14 show only at the SRAM clock pins, and the macro
+clock bench kills them on ``workload``. The test enable tied low in the wrapper, in either unit or
+at the top shows only in shift, and the shift test kills it. The gate never enabled loses the
+histograms, and the bench itself kills it. A mutant whose edit changes nothing gives no verdict and
+fails the target.
+
+Equivalence and layout checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make lowpower-equivalence`` proves the synthesized netlist and the placed netlist against the
+RTL with the hints of synthesis and the registers free, as for release 1.5. Its failing case
+(``lowpower-equivalence-case``) ties the enable of bank 0's SRAM clock gate high in the placed
+netlist, as the SRAM clocks ran before this release, and the proof finds the difference in about
+two minutes. In ``make signoff`` the own checks of release 1.5 run on the final layout, with the
+SRAM clock check added: ``make lowpower-macro-clocks`` times the SRAM clocks against the mean
+arrival of the ``clk`` registers that feed each SRAM, at SS and at FF on the final extraction,
+within 25 ps, and its failing case runs it on the placed design, which has no tree. The scan
+shift and the four-state reset simulations run the final netlist with the gated SRAM clocks and
+the project's SRAM models. ``make lowpower-measure`` gives power by group, unit, clock gate and
+SRAM, the clock network by domain and level and the SRAM paths' slack from the sign-off's reports,
+and ``make lowpower-measure-case`` shows each of its scripts failing on a spoiled input.
+
+At the release
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - At the release (``signoff run ... --release`` and ``make signoff``)
+     - Elsewhere, or not run
+   * - Bench, twelve runs
+     - Runs on the RTL, and on the synthesized and final netlists (24 of 24)
+     -
+   * - Coverage
+     - 100% of lines, 98.8% of branches by the design's own bench
+     - The second testbench's runs raise branches to 99.39% in ``make signoff``'s full run; they
+       do not count at the release
+   * - Mutants
+     - 29 of 30 over all modules, survivor 14 alive; control 95.0%, survivor 102 alive
+     - Survivor 14 is killed by the macro clock bench and survivor 102 by the template store
+       watch, both in CI and outside the sign-off
+   * - Mutants of the new lines
+     - Not run by the sign-off
+     - 12 of 12 in ``make lowpower-mutants`` (CI)
+   * - SRAM clock edges against accesses
+     - Not run by the sign-off
+     - The macro clock bench on every test of the bench and on shift (CI)
+   * - Equivalence
+     - Final netlist against synthesis and RTL (sign-off ``equiv``, ``rtl``)
+     - Placed netlist against the RTL with registers free (``make lowpower-equivalence``, CI)
+   * - Own layout checks
+     - In ``make signoff``: floorplan and scan, scan shift, four-state reset, utilization, skew,
+       SRAM clocks against their registers, leakage, Vt with and without spares, spares and their
+       failing case, views read back, power by unit
+     - ``make lowpower-measure-release15`` and ``make lowpower-measure-case`` read release 1.5's
+       sign-off folder and are run by hand
+   * - DRC
+     - The deck on 40 of the die's 200 windows
+     - Windows outside the draw are not checked
+
+Known gaps of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Survivors 14 and 102 are killed only outside the sign-off, so its figures stay at 96.7% over
+  all modules and 95.0% in control logic.
+* The shift test of the macro clock bench holds the design in reset with ``test_mode`` low and
+  checks the gates' test enable path, not a shift through the chains. The scan shift check runs
+  the chains on the final netlist and does not count SRAM clock edges.
+* The macro clock bench starts counting once every chip enable is known, about four cycles after
+  time 0, since the gates pass unknown edges until the core reset reaches the enables.
+* The SRAM power is the views' own, typical only, plus the sign-off's fixed estimates, on the
+  sign-off's workload, whose access rate sets the gated clocks' power.
