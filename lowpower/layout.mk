@@ -5,7 +5,7 @@ LOWPOWER_SETTINGS = SETTINGS=lowpower/settings.tcl
 LOWPOWER_COMMON = $(COMMON) taps12/settings.tcl lowpower/settings.tcl
 LOWPOWER_NETLIST = $(LOWPOWER_SYNTH)/$(DESIGN).v
 
-.PHONY: lowpower-slot lowpower-abstract lowpower-units lowpower-congestion lowpower-scan-enable lowpower-spares lowpower-spares-case \
+.PHONY: lowpower-slot lowpower-abstract lowpower-ir lowpower-units lowpower-congestion lowpower-scan-enable lowpower-spares lowpower-spares-case \
     lowpower-picture lowpower-macro-clocks lowpower-macro-clocks-case lowpower-power lowpower-clock-network
 
 LOWPOWER_FLOORPLAN = lowpower/floorplan.tcl
@@ -54,6 +54,10 @@ lowpower-scan-enable: $(LOWPOWER_FLOW)/6_final.odb
 	    || { tail -5 $(LOWPOWER_FLOW)/scan_enable.log; exit 1; }
 	@sort -k12 -n -r $(LOWPOWER_FLOW)/scan_enable.log | grep "^net" | head -3
 	@grep "^scan_en tree" $(LOWPOWER_FLOW)/scan_enable.log
+
+# static drop by band, from the sign-off's drop maps
+lowpower-ir:
+	python3 scripts/ir_by_band.py $(LOWPOWER_SIGNOFF_OUT)/ir $(LOWPOWER_FLOW)/6_final.def
 
 # spare cells of the final layout, checked, and listed as a hand-off view
 lowpower_check_spares = $(LOWPOWER_SETTINGS) DEF=$(1) SPARE_LIST=$(2) $(LAYOUT_CHECK) -log $(3) scripts/check_spares.tcl > /dev/null

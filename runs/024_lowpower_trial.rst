@@ -93,7 +93,7 @@ that of the cells it drives, and clock cells whose sinks span units count as the
      - 0.186
      - 0.385
      - 0.131
-     - 0.708
+     - 0.703
      - 1,623
    * - tree
      -
@@ -396,11 +396,84 @@ From the recorded sign-off, with ``make lowpower-measure``:
      - 11.414
      - -0.712
 
-By unit, the SRAM power of ``u_input`` fell from 11.985 to 2.716 mW and that of ``u_sequencer``
-from 2.988 to 0.145 mW. The five gates draw 4.3 uW together and the five SRAM leaf buffers 15.0 uW,
+By unit, in mW without the sign-off's SRAM estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.5
+     - Release 1.6
+     - Of which SRAMs, release 1.6
+   * - ``u_input``
+     - 12.312
+     - 2.941
+     - 2.716
+   * - ``u_filter``
+     - 4.627
+     - 4.619
+     -
+   * - ``u_sequencer``
+     - 3.259
+     - 0.332
+     - 0.145
+   * - ``u_pileup``
+     - 1.692
+     - 1.649
+     -
+   * - ``u_peak``
+     - 0.799
+     - 0.793
+     -
+   * - ``u_passthrough``
+     - 0.748
+     - 0.761
+     -
+   * - ``u_echo_fifo``
+     - 0.400
+     - 0.374
+     -
+   * - ``u_background``, ``u_finalize``, ring and reset units, spares, ports
+     - 0.703
+     - 0.633
+     -
+   * - tree
+     - 2.560
+     - 2.174
+     -
+   * - all
+     - 27.100
+     - 14.276
+     - 2.861
+
+Each bank's clock gate opens in 19.13% of the cycles and the template store's in 0.56%, and each
+bank's SRAM draws 0.679 mW, the template store 0.145 mW. The synthesized gates of the units kept
+their duties (for example 0.0015 in the filter and the corrector, 0.198 in ``u_peak``), and
+``u_input``'s 32 gates, its 28 and the four new ones, draw 18.3 uW against 11.8 uW. The five gates draw 4.3 uW together and the five SRAM leaf buffers 15.0 uW,
 which drew 98.3 uW when they ran every cycle. The tree without the region has 195 buffers in both
 domains against 264, 12,372 um of ``clk`` tree wire against 13,693 um, and 3.559 mW against 4.142
-mW. The 37 more hold buffers are in the combinational group, which still fell.
+mW. The 1,597 hold buffers draw 338.8 uW and leak 0.20 uW (release 1.5: 1,560, 328.3 uW, 0.19 uW),
+so the 37 more cost 10.5 uW, in the combinational group, which still fell.
+
+The static drop by band (``make lowpower-ir``) follows the SRAMs' lower current. The worst of
+release 1.5, 1.46% on VSS in the north band between banks 0 and 1, is now 0.77%, and the worst
+of the block, 0.80% on VSS, lies in the bus band by the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, worst on VDD and VSS
+     - Release 1.5
+     - Release 1.6
+   * - North, beside the SRAM row
+     - 1.13%, 1.46%
+     - 0.53%, 0.77%
+   * - Bus band
+     - 0.73%, 0.97%
+     - 0.66%, 0.80%
+   * - South
+     - 0.56%, 0.69%
+     - 0.55%, 0.64%
 
 The SRAM clock edges were counted in the RTL with the macro clock bench (``hpu_macro_clock_tb``,
 ``make lowpower-mutants``) on ``workload``: each bank sees 2,048 edges for 2,048 accesses in 10,701
