@@ -12,7 +12,7 @@ enable, in release 1.5's slot, at 29.3 mW against 42.1 mW.
 
 ![Final layout of release 1.6, the low-power derivative, by unit](doc/layout_lowpower.png)
 
-The final layout of release 1.6 (run 024), with the standard cells coloured by unit, the spare
+The final layout of release 1.6 (run 024; run 025's rebuild draws the same picture byte for byte), with the standard cells coloured by unit, the spare
 cells in black, the row of five SRAMs along the north edge, the image-bus band with its three
 fenced stages and the pin groups (`make lowpower-picture`).
 
@@ -47,10 +47,19 @@ fenced stages and the pin groups (`make lowpower-picture`).
 | Spare cells | release 1.5's grid, checked | 35 groups and 3 `ring_clk` flops, 494 cells, 53.7 um2 | 024 | met |
 | Hand-off views | built and read back, abstract equal to release 1.5's | LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS, spare list; every read-back passes | 024 | met |
 
-Every figure comes from run 024 ([runs/024_lowpower_trial.rst](runs/024_lowpower_trial.rst)):
+Release 1.6 is signed off and tagged `v1.6` at `a5b7e6d`. Run 025
+([runs/025_release_1_6.rst](runs/025_release_1_6.rst)), `make signoff` from a clean checkout of
+`a5b7e6d` with `build/` empty, ended in SIGNOFF PASS on all seven configurations in 115 min, with
+the final DEFs of releases 1.0 to 1.5 those of run 023 byte for byte, release 1.6's that of run
+024, and every own check passing on all seven layouts. The sign-off command's release run on it
+(`signoff run signoff/vanderhoof_hpu_lowpower.toml --release`) ended in "SIGNOFF PASS
+vanderhoof_hpu_lowpower: 30 passed; not applicable: antenna, rebuilt, levels, faults". Every
+figure in the table comes from run 024 ([runs/024_lowpower_trial.rst](runs/024_lowpower_trial.rst)):
 the sign-off's from its recorded run in [runs/signoff.csv](runs/signoff.csv) (rows
-`vanderhoof_hpu_lowpower`), the flow's, the own checks' and the views' from the build of commit
-`f0f84de`. `make signoff` from a clean checkout, run 025, is under way.
+`vanderhoof_hpu_lowpower`), which run 025's `record` check found again, and the flow's, the own
+checks' and the views' from the build of commit `f0f84de`, whose final DEF run 025 rebuilt byte
+for byte. The commits after `a5b7e6d` change documents, run records, the tool notes and one
+report target (`lowpower-ir`).
 
 ## Releases
 
@@ -62,7 +71,7 @@ the sign-off's from its recorded run in [runs/signoff.csv](runs/signoff.csv) (ro
 | 1.3, compact derivative with spare cells | `1dca323`, `v1.3` | `vanderhoof_hpu_compact` | signed off in run 017 |
 | 1.4, zone range check, metal-only ECO on 1.3 | `01f5ee5`, `v1.4` | `vanderhoof_hpu_eco2` | signed off in run 019 |
 | 1.5, 12-tap derivative with a 256x64 template store | `31dadbc`, `v1.5` | `vanderhoof_hpu_taps12` | signed off in run 023 |
-| 1.6, low-power derivative in the slot of 1.5 | | `vanderhoof_hpu_lowpower` | signed off in run 024; release run 025 under way |
+| 1.6, low-power derivative in the slot of 1.5 | `a5b7e6d`, `v1.6` | `vanderhoof_hpu_lowpower` | signed off in run 025 |
 
 The figures, notes and open items of releases 1.0 to 1.5, and the make targets of each, are in
 [doc/releases.rst](doc/releases.rst). Open in release 1.6: the sign-off's mutant survivors 14
