@@ -91,3 +91,14 @@ sign-off began at 20:22:10 without waiting, since the 12-tap level's sign-off ha
 CI ran from a clean clone of ``ebc2b9e`` during the first 15 minutes of this run, while release
 1.0 was built, which took 10 min 13 s against 4 min 51 s in run 023. The later levels took 3% (eco2)
 to 58% (taps12) longer than in run 023, after CI had ended; that was not traced further.
+
+CI
+--
+
+``.ci/run`` on a clean clone of ``3b20031``, with an empty HOME and no other environment, alone
+on the machine, passed in 16 min 49 s (release 1.5: 10 min 24 s), within the 20 minutes that CI
+may take. Release 1.6's stream adds its bench, coverage and mutants through the sign-off command,
+the 12 mutants of the new lines, the flow through placement, the proofs of the synthesized and
+placed netlists with the failing case, the early sign-off and the floorplan check. A clone of
+``ebc2b9e`` had passed in 15 min 13 s while this run's release 1.0 was built beside it.
+

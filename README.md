@@ -86,7 +86,12 @@ and the SRAMs are black boxes in DRC and LVS; the DRC deck runs on a sample of t
 runs what CI runs: the testbench with coverage and mutants through the sign-off command, the flow
 through placement with its checks, the equivalence proofs, the early sign-off, the floorplan and
 scan checks and the failing case of each own check, for every release side by side.
-`bash .ci/run` does the same from a clean checkout.
+`bash .ci/run` does the same from a clean checkout. Its items run in six streams side by side
+(the proofs, speed grade 2, releases 1.1, 1.3 and 1.4, release 1.5, release 1.6, and release
+1.0). On a clean clone of `3b20031` with an empty HOME and no other environment it took 16 min 49
+s, against 10 min 24 s at release 1.5, the difference being release 1.6's stream (its bench,
+coverage and mutants through the sign-off command, 12 mutants of the new lines, the flow through
+placement, two proofs and a failing case, the early sign-off).
 
     make signoff
 
