@@ -149,7 +149,8 @@ FINAL_CHECKS = NETLIST=$(FLOW)/6_final.v CHECK_DEF=$(FLOW)/6_final.def SKEW_DEF=
 # second's.
 # The low-power derivative builds after grade 2 in the first stream, and its sign-off, which
 # compares its pins with the 12-tap derivative's final layout, waits until that layout stands.
-SIGNOFF_STREAMS = "eco1 grade2 lowpower" "compact eco2 taps12"
+# The crossing repair, an ECO on the low-power derivative's final layout, follows it.
+SIGNOFF_STREAMS = "eco1 grade2 lowpower eco3" "compact eco2 taps12"
 signoff_level = echo "level $(1): start $$(date -u +%T)"; $(MAKE) --no-print-directory SLOT_WAIT=1 signoff-$(1) \
     && echo "level $(1): end $$(date -u +%T)" && touch build/signoff/$(1).done || { touch build/signoff/$(1).failed; exit 1; }
 
@@ -220,14 +221,14 @@ picture: $(PICTURE_DEF)
 bench:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-# CI runs in six streams side by side: the mutant proofs, speed grade 2, releases 1.1, 1.3 and 1.4,
-# the 12-tap derivative, the low-power derivative, and release 1.0 in the foreground. The sources
-# and syntheses that two streams read are made first, so that each stream only builds in its own
-# folders.
+# CI runs in seven streams side by side: the mutant proofs, speed grade 2, releases 1.1, 1.3 and
+# 1.4, the 12-tap derivative, the low-power derivative, the crossing repair, and release 1.0 in the
+# foreground. The sources and syntheses that two streams read are made first, so that each stream
+# only builds in its own folders.
 CI_LOGS = build/ci
-CI_STREAMS = ci-grade2 ci-releases taps12-ci lowpower-ci
+CI_STREAMS = ci-grade2 ci-releases taps12-ci lowpower-ci eco3-ci
 
-ci: grade2-source taps12-source lowpower-source eco1-synth eco2-synth
+ci: grade2-source taps12-source lowpower-source eco3-source eco1-synth eco2-synth
 	@mkdir -p $(FORMAL) $(CI_LOGS)
 	$(MAKE) --no-print-directory mutant-proofs MUTANT_SOURCE= > $(FORMAL)/mutant_proofs.log 2>&1 & proofs=$$!; \
 	pids=; for stream in $(CI_STREAMS); do \
@@ -250,7 +251,7 @@ ci-grade2: grade2-ci
 ci-releases: eco1-bench eco1-equivalence-synthesis compact-ci eco2-ci
 
 clean:
-	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) $(LOWPOWER) build/signoff
+	rm -rf $(SYNTH) $(FLOW) $(STAMPS) $(EQUIVALENCE_DIR) $(ECO1) $(GRADE2) $(COMPACT) $(ECO2) $(TAPS12) $(LOWPOWER) $(ECO3) build/signoff
 
 include flow/views.mk
 include flow/variant.mk
@@ -260,4 +261,5 @@ include compact/compact.mk
 include eco2/eco2.mk
 include taps12/taps12.mk
 include lowpower/lowpower.mk
+include eco3/eco3.mk
 include tests/mutants.mk
