@@ -8,7 +8,7 @@ ECO3_PATCHES = $(LOWPOWER_PATCHES) $(wildcard eco3/rtl.patch eco3/bench.patch)
 ECO3_START = $(LOWPOWER_FLOW)/6_final
 
 .PHONY: eco3-source eco3-synth eco3-bench eco3-patch eco3-route eco3-finish eco3-spares eco3-spares-case \
-    eco3-macro-clocks eco3-slot eco3-picture eco3-ci eco3-before
+    eco3-macro-clocks eco3-slot eco3-picture eco3-ci eco3-before eco3-measure
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/eco3 and take the
@@ -55,13 +55,28 @@ eco3-before: $(ECO3)/patched $(LOWPOWER)/patched
 	@rm -rf $(ECO3_BEFORE)
 	@mkdir -p $(ECO3_BEFORE)/rtl
 	cp $(LOWPOWER)/rtl/*.v $(ECO3_BEFORE)/rtl/
-	! $(call eco3_simulate,$(ECO3_BEFORE)/rtl,crossing_reset +fail_limit=100000,$(ECO3_BEFORE)/run.log)
+	! $(call eco3_simulate,$(ECO3_BEFORE)/rtl,core_reset +fail_limit=100000,$(ECO3_BEFORE)/run.log)
 	grep -m 1 "BENCH FAIL at .* row .* echo 0" $(ECO3_BEFORE)/run.log | cut -c 1-150
 	grep -m 1 "STATUS bit 1 reads set" $(ECO3_BEFORE)/run.log
 	grep -m 1 "STATUS bit 0 reads set" $(ECO3_BEFORE)/run.log
 	grep "core resets measured" $(ECO3_BEFORE)/run.log
 	@for kind in "row .* echo" "STATUS bit 1" "STATUS bit 0"; do \
 	    echo "eco3-before: $$(grep -c "BENCH FAIL at .*$$kind" $(ECO3_BEFORE)/run.log) faults on release 1.6: $$kind"; \
+	done
+
+# the measurement of core resets (test crossing_sweep, outside the sign-off's twelve runs) on the
+# repaired RTL, which must pass, and on release 1.6's, which fails bit 0's rule
+ECO3_MEASURE = $(ECO3)/measure
+eco3-measure: $(ECO3)/patched $(LOWPOWER)/patched
+	@rm -rf $(ECO3_MEASURE)
+	@mkdir -p $(ECO3_MEASURE)/release16
+	cp $(LOWPOWER)/rtl/*.v $(ECO3_MEASURE)/release16/
+	$(call eco3_simulate,$(ECO3)/rtl,crossing_sweep,$(ECO3_MEASURE)/repaired.log) || { tail -5 $(ECO3_MEASURE)/repaired.log; exit 1; }
+	grep -q "^BENCH PASS" $(ECO3_MEASURE)/repaired.log
+	! $(call eco3_simulate,$(ECO3_MEASURE)/release16,crossing_sweep +fail_limit=100000,$(ECO3_MEASURE)/release16.log)
+	@for side in repaired release16; do \
+	    test $$(grep -c "core resets measured" $(ECO3_MEASURE)/$$side.log) -eq 2 || { echo "eco3-measure: $$side measured no resets"; exit 1; }; \
+	    grep "core resets measured" $(ECO3_MEASURE)/$$side.log | sed "s/^crossing_sweep/$$side/"; \
 	done
 
 include eco3/mutants.mk
@@ -191,9 +206,9 @@ eco3-slot:
 
 $(eval $(call variant_final,eco3,ECO3))
 
-# CI: the patches, the bench with the new case, the failing run on release 1.6's RTL and the
-# mutants of the new lines
-eco3-ci: eco3-bench eco3-before eco3-mutants
+# CI: the patches, the bench with the new cases, the failing run on release 1.6's RTL, the
+# measurement of core resets and the mutants of the new lines
+eco3-ci: eco3-bench eco3-before eco3-measure eco3-mutants
 
 # picture of the ECO's final layout with the taken spares ringed, captioned with its run, as in
 # make eco3-picture RUN="release 1.7, run NNN, commit HASH"

@@ -16,15 +16,15 @@ eco3_mutant = $(eval ECO3_MUTANT_NAMES += $(1))$(eval ECO3_MUTANT.$(1).file := $
     ECO3_MUTANT.$(1).test := $(3))$(eval ECO3_MUTANT.$(1).edit := $(4))
 
 # configuration acknowledge through a core reset: cleared as in release 1.6, or held alone
-$(call eco3_mutant,config_ack_cleared,hpu_ring_core.v,crossing_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= 1\x27b0;/)
-$(call eco3_mutant,config_ack_held,hpu_ring_core.v,crossing_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= cross_config_ack;/)
+$(call eco3_mutant,config_ack_cleared,hpu_ring_core.v,core_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= 1\x27b0;/)
+$(call eco3_mutant,config_ack_held,hpu_ring_core.v,core_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= cross_config_ack;/)
 # the copy request out of the ring node's busy
-$(call eco3_mutant,copy_not_busy,hpu_ring.v,crossing_reset,s/ || config_pending || copy_request;/ || config_pending;/)
+$(call eco3_mutant,copy_not_busy,hpu_ring.v,core_reset,s/ || config_pending || copy_request;/ || config_pending;/)
 # template write through a core reset: the acknowledge or the mark cleared in reset, as in
 # release 1.6, or the request not stopped, whose rewrite after the release then starts a cycle
 # early and is acknowledged before the edge that the phased releases of core_reset measure
-$(call eco3_mutant,template_ack_cleared,hpu_ring_core.v,crossing_reset,s/cross_template_ack <= template_written;/cross_template_ack <= template_written \&\& !rst;/)
-$(call eco3_mutant,template_mark_cleared,hpu_ring_core.v,crossing_reset,s/template_written <= 1\x27b1;/template_written <= 1\x27b1; else if (rst) template_written <= 1\x27b0;/)
+$(call eco3_mutant,template_ack_cleared,hpu_ring_core.v,core_reset,s/cross_template_ack <= template_written;/cross_template_ack <= template_written \&\& !rst;/)
+$(call eco3_mutant,template_mark_cleared,hpu_ring_core.v,core_reset,s/template_written <= 1\x27b1;/template_written <= 1\x27b1; else if (rst) template_written <= 1\x27b0;/)
 $(call eco3_mutant,template_request_kept,hpu_ring_core.v,core_reset,s/template_request   <= !rst \&\& !template_written/template_request   <= !template_written/)
 
 ECO3_MUTANT_VERDICTS = $(foreach name,$(ECO3_MUTANT_NAMES),$(ECO3_MUTANTS)/$(name)/verdict)
