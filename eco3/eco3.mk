@@ -8,7 +8,7 @@ ECO3_PATCHES = $(LOWPOWER_PATCHES) $(wildcard eco3/rtl.patch eco3/bench.patch)
 ECO3_START = $(LOWPOWER_FLOW)/6_final
 
 .PHONY: eco3-source eco3-synth eco3-bench eco3-patch eco3-route eco3-finish eco3-spares eco3-spares-case \
-    eco3-macro-clocks eco3-slot eco3-picture eco3-ci eco3-before eco3-measure
+    eco3-macro-clocks eco3-slot eco3-picture eco3-ci eco3-before eco3-measure eco3-paths
 
 # patched sources
 # The released rtl/, tb/, model/ and tests/ are copied afresh under build/eco3 and take the
@@ -149,6 +149,14 @@ $(ECO3_FLOW)/6_final.odb: $(ECO3_STAMPS)/finish
 	@grep "^scene" $(ECO3_FLOW)/6_final.log
 
 eco3-finish: $(ECO3_FLOW)/6_final.odb
+
+# slack of the changed paths on release 1.6's final layout and on the ECO's
+eco3-paths: $(ECO3_FLOW)/6_final.odb
+	@for layout in $(LOWPOWER_FLOW) $(ECO3_FLOW); do \
+	    $(ECO3_SETTINGS) DATABASE=$$layout/6_final.odb SPEF=$$layout/6_final.spef \
+	        $(LAYOUT_CHECK) -log $$layout/paths.log eco3/paths.tcl > /dev/null || { tail -20 $$layout/paths.log; exit 1; }; \
+	    echo "$$layout:"; grep "^path" $$layout/paths.log; \
+	done
 
 # spare cells of the ECO layout: the taken ones as the patch lists them, every other one held to
 # the rules of release 1.6's spares
