@@ -65,6 +65,23 @@ vanderhoof_hpu_eco2,setup_slack_ns,0.022567
 vanderhoof_hpu_eco2,synth_cells,28380
 vanderhoof_hpu_eco2,timed_endpoints,37054
 vanderhoof_hpu_eco2,wire_length_um,211930
+vanderhoof_hpu_eco3,bench_cycles,10635
+vanderhoof_hpu_eco3,bench_cycles_per_histogram,520
+vanderhoof_hpu_eco3,bench_cycles_per_histogram_limit_1,520
+vanderhoof_hpu_eco3,bench_cycles_per_histogram_limit_4,520
+vanderhoof_hpu_eco3,cell_area_um2,6441.4
+vanderhoof_hpu_eco3,core_area_um2,17654.6
+vanderhoof_hpu_eco3,die_area_um2,18895.7
+vanderhoof_hpu_eco3,excepted_endpoints,2375
+vanderhoof_hpu_eco3,exceptions,10
+vanderhoof_hpu_eco3,hold_slack_ns,0.010883
+vanderhoof_hpu_eco3,max_delays_ns,10.941
+vanderhoof_hpu_eco3,period_ns,0.941
+vanderhoof_hpu_eco3,power_mw,29.2759
+vanderhoof_hpu_eco3,setup_slack_ns,0.024165
+vanderhoof_hpu_eco3,synth_cells,35844
+vanderhoof_hpu_eco3,timed_endpoints,41991
+vanderhoof_hpu_eco3,wire_length_um,272095
 vanderhoof_hpu_grade2,bench_cycles,10604
 vanderhoof_hpu_grade2,bench_cycles_per_histogram,520
 vanderhoof_hpu_grade2,bench_cycles_per_histogram_limit_1,520
