@@ -531,3 +531,42 @@ findings are numbered 38 to 40.
        the gated share of flops by unit (56.9% in all, 21.1% in the filter and 24.3% in the
        corrector). The free stages are valid in 76.5% of the cycles, where a gate would cost 0.51
        uW for each flop and save at most 0.30 uW, so none is added.
+
+Release 1.7
+-----------
+
+The plan of release 1.7, the crossing repair on release 1.6's layout, met two faults while it was
+built, from the simulations of the new bench test. They are numbered 41 and 42.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 41
+     - Mending the configuration crossing as the template crossing is mended, with the core
+       keeping its acknowledge through the reset, leaves the ring node idle for one cycle of
+       ``ring_clk`` between the end of the acknowledged transfer and the start of the copy that
+       the core asks for. ``STATUS`` bit 0 then reads clear, then set for about five cycles,
+       with no write.
+     - medium
+     - The ring node counts the core's synchronized copy request as a busy configuration
+       crossing, from when it is seen until the copy has crossed.
+     - The bench's rule for bit 0 in every test, and the resets of test ``core_reset``; the
+       mutant ``copy_not_busy`` (the copy request out of the busy term) is killed.
+   * - 42
+     - A first sweep of core resets after a ``GAIN`` write (five widths, six times) passed
+       release 1.6's core, which takes the transfer again after the release, once the copy
+       request counts as busy. Its second acknowledge shows in bit 0 only at resets of 8 to 18
+       ``clk`` edges from about 16.5 ns after the write, where the core's acknowledge falls as a
+       ``ring_clk`` edge samples it.
+     - medium
+     - Test ``core_reset`` takes 30 resets of 8 to 18 edges from 15.5 to 17.5 ns after the
+       write, besides 10 of 4 and 34 edges from 9 to 17 ns, and ``make eco3-measure`` sweeps ten
+       widths from 4 to 34 edges at 18 times from 9 to 17.5 ns, 180 resets.
+     - The mutant ``config_ack_cleared`` (release 1.6's acknowledge in reset) is killed, and
+       release 1.6's RTL fails bit 0's rule 16 times in test ``core_reset`` (``make eco3-before``).

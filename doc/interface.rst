@@ -244,6 +244,9 @@ released, nothing of it reaches the output and the framing error counter increme
 * ``hist_tlast`` low on beat 257: beats are then discarded up to and including the next beat
   with ``hist_tlast`` high, and the beat after that is a header.
 
+The counter increments at the beat that shows the error: an early ``hist_tlast``, beat 257
+without ``hist_tlast``, or a header naming no zone.
+
 From release 1.4 a header that names no zone is a framing error as well. The sensor has 240 x
 256 = 61,440 zones, so a zone index of 61,440 or more (bits 15:12 all ones) names none. A
 header with ``hist_tlast`` low and such a zone index starts no histogram. It takes no buffer,
@@ -379,7 +382,7 @@ write returns the write data unchanged. Reserved register bits read as zero.
      - ``TEMPLATE_WRITE``
      - W
      -
-     - [5:0] template number: sends the staged template to the core
+     - [5:0] template number, bits 31:6 ignored: sends the staged template to the core
    * - 0x09
      - ``STATUS``
      - R
@@ -404,7 +407,12 @@ the register and sends the whole configuration (all three registers) to the core
 configuration crossing is still busy with an earlier one, the write is answered with status
 retry and the register keeps its value. The crossing stays busy from the write until the core
 has taken the values and the handshake has returned to idle, which takes at most 12 cycles of
-``ring_clk``.
+``ring_clk``. A core reset keeps the crossing busy, so that ``STATUS`` bit 0 reads set and writes
+to ``GAIN``, ``OFFSET`` and ``ECHO_LIMIT`` are answered retry, from the third or fourth rising
+edge of ``ring_clk`` after ``rst_n`` falls until at most the eighth after the release, or the
+eleventh when the core had taken a transfer just before its reset took effect (section Resets).
+Once bit 0 reads clear it stays clear until the next accepted write to ``GAIN``, ``OFFSET`` or
+``ECHO_LIMIT`` or the next core reset.
 
 The core samples gain, offset and echo limit when it starts a histogram, and the histogram's
 threshold and echo count use those values. A configuration that arrives in mid-histogram
@@ -425,7 +433,7 @@ A read returns L in bits 2:0.
 A histogram takes the L of its start and keeps it to its last echo, although the next
 histogram may start before the echoes of this one are written. Every echo beat carries 4 - L
 of its own histogram in ``echo_tdata[58:57]``. When firmware lowers L, histograms that started
-before the change still arrive with the old tag, up to the eight beats that the echo FIFO and
+before the change still arrive with the old tag, up to the nine beats that the echo FIFO and
 the output register hold and the histograms still in process. The first beat with the new tag
 marks the switch.
 
@@ -436,7 +444,10 @@ The four ``TEMPLATE_DATA`` registers stage a template. A write to ``TEMPLATE_WRI
 staged 128 bits and the template number to the core, which writes them into the template
 memory as two consecutive words (bits 63:0 at address 2t, bits 127:64 at 2t+1). If the template
 crossing is still busy, the write is answered with status retry and nothing is sent. The
-staging registers can be rewritten at any time, because the crossing holds its own copy.
+crossing is busy at most 12 cycles of ``ring_clk`` after the write, as the configuration
+crossing is. Once ``STATUS`` bit 1 reads clear it stays clear until the next accepted write to
+``TEMPLATE_WRITE``. The staging registers can be rewritten at any time, because the crossing
+holds its own copy.
 
 A histogram reads its template when it starts. A template write and a template read never
 interleave, so every histogram uses either the old or the new template whole. Which one it gets
@@ -452,6 +463,9 @@ Error counters
 ``FRAMING_ERRORS`` is counted in the core clock and copied to the ring node continuously. A read
 returns a value no older than 2 us. After a core reset the count is 0, and the copy resumes 64
 cycles of ``clk`` after the reset ends, so that the ring never samples it while it is reloaded.
+During a core reset and until the copy resumes, ``FRAMING_ERRORS`` holds the last count copied
+before the reset. After a ring reset it reads 0 until the next copy, at most 10 cycles of
+``ring_clk`` after the release.
 
 Resets
 ------
@@ -474,10 +488,14 @@ release is synchronous. In test mode (``test_mode`` high) each domain's reset fo
      - Core configuration, template memory, everything in the core
    * - Ports during reset
      - ``hist_tready`` and ``echo_tvalid`` low
-     - ``ring_out_valid`` low: nothing is forwarded
+     - ``ring_out_valid`` low: nothing is forwarded, up to and including the fifth rising edge
+       of ``ring_clk`` after ``ring_rst_n`` rises.
    * - After release
-     - The core asks the ring node for a copy of the configuration. ``hist_tready`` rises only
-       when it has arrived.
+     - The core asks the ring node for a copy of the configuration when its reset takes effect,
+       and takes it after the release. ``hist_tready`` rises only when it has arrived. The first
+       transfer that the core takes after the reset, the copy or one that the node had sent and
+       the core had not yet taken, serves as the copy. A transfer that the core took before its
+       reset took effect is not taken again, and the copy follows it.
      - The node sends its reset values (gain 1.0, offset 0, echo limit 4) to the core.
    * - Unaffected
      - Image pass-through, ring node
@@ -504,8 +522,8 @@ Template crossing across a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A template crossing is pending across a core reset when the ring node accepted the write to
-``TEMPLATE_WRITE`` before the release and the core had not acknowledged it before the reset
-took effect. Every write accepted while ``rst_n`` is low is pending in this sense. The core then
+``TEMPLATE_WRITE`` before the release and the core had not finished writing the template before
+the reset took effect. Every write accepted while ``rst_n`` is low is pending in this sense. The core then
 writes the template again at fixed edges of ``clk``, counted from edge 0, the first rising edge
 of ``clk`` at which ``rst_n`` is sampled high.
 
@@ -531,9 +549,15 @@ than one period of ``ring_clk``, ring edge 1 is the first or the second rising e
 ``ring_clk`` after ``clk`` edge 0, so the crossing reads idle from the sixth or the seventh.
 Release 1.5 writes a third word and acknowledges one edge later (section 12-tap derivative).
 
+A crossing whose template the core had finished writing before the reset took effect is not
+written again. The core keeps its acknowledge raised through the reset, or raises it then, the
+node retires the request on it, and bit 1 reads clear as it would without the reset, at most 12
+cycles of ``ring_clk`` after the write. Each crossing is acknowledged once, so once bit 1 reads
+clear it stays clear until the next accepted write to ``TEMPLATE_WRITE``, however the core
+resets fall, and a write accepted after that, during a core reset or not, is written whole.
+
 Bit 0 of ``STATUS`` shows the configuration copy that the core asks for after every reset,
-independently of bit 1. A crossing that the core had acknowledged before the reset took effect
-may be written once more at the same edges, and reads idle no later than a pending one.
+independently of bit 1 (section Configuration).
 
 Requests that meet
 ------------------
@@ -564,6 +588,9 @@ Requests that meet
    * - Core reset while a template is written
      - The template is written again whole after the reset, at the edges given in section
        Resets, or for release 1.5 in section 12-tap derivative
+   * - Core reset just after a crossing's acknowledge
+     - The crossing ends once: the template is not written again, the configuration is not taken
+       again and the copy follows it (section Resets)
 
 Speed grade 2
 -------------
@@ -728,6 +755,31 @@ edge 1 is therefore the second or the third rising edge of ``ring_clk`` after ``
 the crossing reads idle from the seventh or the eighth. The window case is included, because the
 ring edge whose window the acknowledge can meet is the one between 10,000 and 20,000 ps after
 edge 0, which is the second.
+
+Crossing repair
+---------------
+
+Release 1.7, the crossing repair, is release 1.6 with the two crossings from the ring node to
+the core mended across a core reset, made in metal alone on release 1.6's final layout. Its
+ports, pins, outline, clocks, port delays, registers and latencies in cycles are those of release
+1.6, and ``ID`` reads revision 0x03 in both, so firmware cannot tell them apart by ``ID``. Every
+rule of this document holds for it. In releases 1.0 to 1.6 a core reset clears the core's
+acknowledge of both crossings:
+
+* A core reset just after the core acknowledged a template crossing ends that crossing twice.
+  The template is written once more after the release and acknowledged a second time, and
+  ``STATUS`` bit 1 can read clear, then set for a ring cycle, then clear, with no new write. A
+  ``TEMPLATE_WRITE`` accepted while bit 1 reads clear in between, or while ``rst_n`` is low
+  then, can be retired by the second acknowledge and never written, with ``STATUS`` showing the
+  crossing idle.
+* A core reset just after the core took a configuration transfer makes it take the transfer
+  again after the release. No value is lost, but ``STATUS`` bit 0 can read clear, then set, then
+  clear, with no new write.
+* The ring node does not count the core's copy request as busy, so after a core reset with
+  nothing in flight bit 0 reads set from the fourth or fifth rising edge of ``ring_clk`` after
+  ``rst_n`` falls, one edge later than in release 1.7.
+* After a core reset just after a configuration transfer, ``hist_tready`` rises at most 17
+  cycles of ``clk`` after the release, against 64 in release 1.7, whose core waits for the copy.
 
 Release 1.0
 -----------

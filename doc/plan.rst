@@ -355,7 +355,10 @@ registers without reset, loaded only when its request is low and the acknowledge
 low, so a ring reset never changes data that the core may still be sampling. The core applies a
 configuration only at a histogram start. After a core reset the core raises a copy request,
 and the node answers with a configuration transfer. The framing error count crosses the other
-way in the same kind of handshake, repeated continuously.
+way in the same kind of handshake, repeated continuously. From release 1.7 each request is
+acknowledged once across a core reset: the core keeps an acknowledge that it has raised, and the
+mark of a template that it has written, while the node's request stands, and the node counts
+the core's copy request as a busy configuration crossing (section Release 1.7).
 
 Each domain's reset goes through ``sync_reset`` (asynchronous assertion, synchronous release)
 and then through two registers without asynchronous clear, so the assertion is timed too. The
@@ -2254,3 +2257,60 @@ Figures
 The SRAM gates recovered 12.11 mW of the views' power and cost 4.3 uW, with 15.0 uW in their leaf
 buffers, which drew 98.3 uW before. The smaller tree recovered most of the clock group's 0.59 mW
 and the leakage. The 15 mW of the sign-off's estimates stay, since no design change moves them.
+
+Release 1.7: crossing repair
+----------------------------
+
+Release 1.6's core clears its acknowledge of both crossings from the ring node in a core reset,
+while its request synchronizers keep the node's request. A core reset just after an acknowledge
+then ends the crossing twice: the node sees the short acknowledge and retires its request, and the
+core, out of reset, still sees the request, takes it again and raises a second acknowledge, which
+the node cannot tell from the answer to its next request. Release 1.7 is release 1.6 with this
+mended, in metal alone on release 1.6's final layout, with its spare cells. Its ports, pins, pin
+order, outline, placement, clock tree and every shape from V5 up are release 1.6's, so the SoC
+takes it in release 1.6's slot. Its files are under ``eco3/``, its stages run under
+``build/eco3``, and it is signed off in its own configuration, ``vanderhoof_hpu_eco3``, with the
+specification's limits of release 1.6.
+
+RTL
+~~~
+
+* Template crossing: the core's acknowledge and the mark of a written template are cleared only
+  when the synchronized request is low. A core reset stops the write request to the sequencer and
+  holds the mark, so a template not yet written when the reset takes effect is written again
+  whole after the release, and one already written is not. The acknowledge follows the mark, in
+  reset too.
+* Configuration crossing: in reset the core's acknowledge is kept while the synchronized request
+  is high, and the configuration returns to its reset values with the copy request raised, as
+  before. A transfer that the core took before its reset took effect is therefore not taken
+  again, and the copy follows it.
+* Ring node: the synchronized copy request counts as a busy configuration crossing. Without it
+  the node is idle for one cycle of ``ring_clk`` between the end of a transfer that the core kept
+  acknowledged through its reset and the start of the copy, and ``STATUS`` bit 0 reads clear there
+  (design review, finding 41).
+
+Each request is then acknowledged once, so ``STATUS`` bits 0 and 1, once they read clear, stay
+clear until the next accepted write to their crossing, or for bit 0 the next core reset. The
+registers still come out of power-up known, since both resets together clear the node's requests
+and so the core's acknowledges and marks.
+
+Patch
+~~~~~
+
+The new next states are built from six spare gates of release 1.6's grid, near the ring node:
+an INV and an OAI22 for the configuration acknowledge, from the released next state and the flop's
+own output; an OAI22 for the template mark on the released next state; a NOR2 for the template
+acknowledge; a NAND2 and an INV that join the copy request to the node's idle term. The nets that
+the patch touches have no wiring on M6 or above, and its 19 nets are routed again on M2 to M5 with
+every other net held, as for release 1.4. The released acknowledge of the template reads the OR
+of the request's synchronizer with the reset, whose pin on its AO221 sits beside the pin of
+``template_done``'s net, which runs on M6. Moving that pin left a corner-spacing fault that only
+routing ``template_done``'s net again on M6 would clear, so the acknowledge has a NOR2 of its own.
+
+Figures
+~~~~~~~
+
+Run 026 signs the repair off with release 1.6's figures: setup +24.2 ps at SS and hold +10.9 ps
+at FF, 29.28 mW at TT, 49.00 uW of standard-cell leakage, 0.80% of static drop and the same Vt
+shares, skew and scan chains. The wire length grows by 152 um to 272,095 um, and the changed
+paths keep at least +247.2 ps of setup at SS and +42.0 ps of hold at FF.

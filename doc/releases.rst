@@ -2,7 +2,8 @@ Releases
 ========
 
 This document keeps the figures, notes and make targets of releases 1.0 to 1.5 as they stood at
-release 1.5. The README gives the latest release and the state of every release.
+release 1.5, and those of release 1.6 as they stood at release 1.6. The README gives the latest
+release and the state of every release.
 
 Six releases stand, and ``make signoff`` rebuilds and signs off all six from a clean checkout. Run
 023 (`runs/023_release_1_5.rst <../runs/023_release_1_5.rst>`_), ``make signoff`` from a clean
@@ -44,6 +45,186 @@ signed off and tagged ``v1.5`` at ``31dadbc``.
      - ``31dadbc``, ``v1.5``
      - 941 ps
      - signed off in run 023
+
+Release 1.6, low-power derivative
+---------------------------------
+
+Release 1.6 is the 12-tap derivative of release 1.5 with each SRAM's clock gated by its chip
+enable, laid out again from its own synthesis in release 1.5's slot, at 29.3 mW against 42.1 mW.
+Its files are under ``lowpower/`` and its configuration is ``vanderhoof_hpu_lowpower``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.6
+     - Run
+     - State
+   * - Power at TT, sustained workload
+     - at most 32.0 mW (locked goal)
+     - 29.28 mW: SRAMs 17.86 mW (views 2.86 mW, the sign-off's estimates 15 mW), clock 3.60, flops
+       5.21, other logic 2.61 mW; release 1.5 42.10 mW
+     - 024
+     - met
+   * - Standard cells' own power
+     - no higher than release 1.5's 12.13 mW
+     - 11.41 mW
+     - 024
+     - met
+   * - Standard-cell leakage at TT after recovery
+     - no higher than release 1.5's 59.75 uW
+     - 49.00 uW (63.21 uW before recovery)
+     - 024
+     - met
+   * - Function
+     - release 1.5's, bit-exact against the model
+     - 12 of 12 bench runs on the RTL, 24 of 24 on the synthesized and final netlists
+     - 024
+     - met
+   * - Sustained throughput
+     - at most 544 cycles per histogram
+     - 520 at L = 1 and at L = 4
+     - 024
+     - met
+   * - Coverage
+     - 90% of lines and branches (sign-off bars)
+     - 100% lines, 98.8% branches by the design's own bench
+     - 024
+     - met
+   * - Mutants
+     - 85% of all, 70% of control (sign-off bars); new lines' mutants killed
+     - 29 of 30, control 95.0%; survivors 14 and 102 killed outside the sign-off; 12 of 12 of the
+       new lines
+     - 024; new lines in CI
+     - met
+   * - Equivalence
+     - final netlist equal to synthesis and RTL
+     - sign-off equiv and rtl pass; placed netlist proved against the RTL in CI
+     - 024
+     - met
+   * - SRAM clock edges
+     - an edge only with an access or in shift
+     - 2,048 edges for 2,048 accesses at each bank, 60 for 60 at the template store (10,701 cycles)
+     - 024
+     - met
+   * - SRAM clocks against their registers
+     - within 25 ps at SS and FF, on extraction
+     - +6.0 to +13.0 ps at SS, -2.7 to +2.8 ps at FF
+     - 024
+     - met
+   * - Placement gate
+     - worst slack at least 0 at SS, SLVT under 20%, no overflow
+     - +11.22 ps, SLVT 10.5%, no overflow
+     - 024
+     - met
+   * - Setup, 941 ps, 28 ps uncertainty, 5% OCV
+     - no violation, both modes, every corner
+     - func +24.2 / +217.9 / +305.5 ps at SS / TT / FF, shift +536.8 / +656.2 / +724.3 ps (release
+       1.5: +23.9 ps at SS)
+     - 024
+     - met
+   * - Hold
+     - no violation, both modes, every corner
+     - +30.6, +20.0, +10.9 ps at SS, TT, FF (release 1.5: +12.5 ps at FF)
+     - 024
+     - met
+   * - Hold buffers
+     - counted against release 1.5's
+     - 1,597, of which 132 on the SRAM input paths (1,560 and 55)
+     - 024
+     - reported
+   * - Slew
+     - 0.32 ns at SS
+     - sign-off electrical items pass; SRAM clock pins 26.0 to 27.6 ps
+     - 024
+     - met
+   * - Slot of release 1.5
+     - ports, pins, pin order and outline frozen against its final layout
+     - 0 changes
+     - 024
+     - met
+   * - Die area
+     - at most 18,990 um2 (locked goal)
+     - 18,895.68 um2 (194.400 x 97.200 um)
+     - 024
+     - met
+   * - Cells
+     - at most 80,000
+     - 35,227 at synthesis (release 1.5: 35,204), 39,762 placed, 6,441.4 um2
+     - 024
+     - met
+   * - Utilization
+     - 54% on the floorplan
+     - 54.1% on the floorplan, 56.4% at the end; bands 48.4%, 38.8%, 46.6%
+     - 024
+     - met
+   * - Static IR drop
+     - 2% per rail
+     - 0.80% (5.6 mV)
+     - 024
+     - met
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router violations, 0 DRC on 40 of 200 windows, LVS clean
+     - 024
+     - met
+   * - Vt mix at the end
+     - SLVT at most 28%, RVT at least 30%, without spares
+     - SLVT 7.3%, LVT 12.1%, RVT 80.5%
+     - 024
+     - met
+   * - Clock
+     - insertion and skew on extraction
+     - ``clk`` 200.8 ps at SS and 115.1 ps at FF; skew 35.9 and 18.2 ps with the SRAM pins; sign-off
+       clock skew 25.1 ps, port registers 15.9 ps
+     - 024
+     - met
+   * - Scan
+     - nine chains, no flop off the chains
+     - 8 x 893 to 894 in ``clk``, 574 in ``ring_clk``, all shift
+     - 024
+     - met
+   * - Spare cells
+     - release 1.5's grid, checked
+     - 35 groups and 3 ``ring_clk`` flops, 494 cells, 53.7 um2
+     - 024
+     - met
+   * - Hand-off views
+     - built and read back, abstract equal to release 1.5's
+     - LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS, spare list;
+       every read-back passes
+     - 024
+     - met
+
+Release 1.6 is signed off and tagged ``v1.6`` at ``a5b7e6d``. Run 025 (`runs/025_release_1_6.rst
+<../runs/025_release_1_6.rst>`_), ``make signoff`` from a clean checkout of ``a5b7e6d`` with
+``build/`` empty, ended in SIGNOFF PASS on all seven configurations in 115 min, with the final DEFs
+of releases 1.0 to 1.5 those of run 023 byte for byte, release 1.6's that of run 024, and every own
+check passing on all seven layouts. The sign-off command's release run on it (``signoff run
+signoff/vanderhoof_hpu_lowpower.toml --release``) ended in "SIGNOFF PASS vanderhoof_hpu_lowpower: 30
+passed; not applicable: antenna, rebuilt, levels, faults". Every figure in the table comes from run
+024 (`runs/024_lowpower_trial.rst <../runs/024_lowpower_trial.rst>`_): the sign-off's from its
+recorded run in `runs/signoff.csv <../runs/signoff.csv>`_ (rows ``vanderhoof_hpu_lowpower``), which
+run 025's ``record`` check found again, and the flow's, the own checks' and the views' from the
+build of commit ``f0f84de``, whose final DEF run 025 rebuilt byte for byte. The commits after
+``a5b7e6d`` change documents, run records, the tool notes and one report target (``lowpower-ir``).
+
+Open in release 1.6: the sign-off's mutant survivors 14 and 102 are killed only by benches that
+probe inside the design, outside the sign-off; the SRAM views are typical-only estimates without
+layout, so SRAM timing, power and IR drop are estimates and the SRAMs are black boxes in DRC and
+LVS; the DRC deck runs on a sample of the die's windows.
+
+Release 1.6 runs as ``make signoff-lowpower`` (stages ``lowpower-source``, ``lowpower-synth``,
+``lowpower-floorplan``, ``lowpower-place``, ``lowpower-cts``, ``lowpower-route``,
+``lowpower-finish``, ``lowpower-leakage``, ``lowpower-gds``, then ``lowpower-checks`` and
+``lowpower-views`` into ``build/lowpower/views``). ``signoff run
+signoff/vanderhoof_hpu_lowpower.toml --release`` is the release run. ``make lowpower-measure``
+reports power by group and unit, the clock network by level and the SRAM paths.
+
+The picture `layout_lowpower.png <layout_lowpower.png>`_ shows release 1.6 (``make
+lowpower-picture``).
+
 
 Release 1.5, 12-tap derivative
 ------------------------------

@@ -1161,3 +1161,142 @@ Known gaps of release 1.6
   time 0, since the gates pass unknown edges until the core reset reaches the enables.
 * The SRAM power is the views' own, typical only, plus the sign-off's fixed estimates, on the
   sign-off's workload, whose access rate sets the gated clocks' power.
+
+Release 1.7
+-----------
+
+Release 1.7, the crossing repair, changes two RTL files and the bench. Make applies the patches
+of releases 1.1, 1.4, 1.5 and 1.6 and then ``eco3/rtl.patch`` and ``eco3/bench.patch`` under
+``build/eco3``, whose vectors are generated again from the patched generator. The model is
+release 1.5's, unchanged, since the repair changes no output that it computes.
+
+New bench cases
+~~~~~~~~~~~~~~~
+
+The cases join test ``core_reset``, after its own, since the sign-off allows twelve runs and all
+twelve are taken. They need resets placed against ``ring_clk`` rather than against ``clk``, so
+the script gains operations that take the ring edge sampling the next write to a named register
+as edge 0, pull ``rst_n`` low at a time from that edge for a number of rising ``clk`` edges while
+the script goes on (a fall within 0.1 ns of a ``clk`` edge moves 0.2 ns past it), wait until a
+beat queued next is sampled at ring edge k from edge 0 or from a release, and queue a read of
+``STATUS`` for each of the next N ring cycles.
+
+* Case 1 of the template crossing: ``TEMPLATE_WRITE`` of template 20 at ring edge 0, a core
+  reset of four ``clk`` edges from 8.7 ns after it, a second from 1.6 ns before ring edge 4 for
+  36 edges, and ``TEMPLATE_WRITE`` of template 21 sampled at ring edge 4, while ``rst_n`` is low,
+  then retried as the firmware would. Three histograms on template 21 follow, each on a scene
+  whose first echo moves with the new coefficients.
+* Case 2: ``STATUS`` read in every ring cycle across a core reset of four edges from 9 to
+  17.5 ns after the ring edge that samples ``TEMPLATE_WRITE``, in steps of 0.5 ns, 18 resets.
+* The configuration crossing: ``STATUS`` read in every ring cycle across 40 core resets after a
+  ``GAIN`` write, of 4 and 34 edges from 9 to 17 ns and of 8 to 18 edges from 15.5 to 17.5 ns;
+  six resets of 200 edges after a ``GAIN`` write, after each of which ``STATUS`` bit 0 must read
+  clear at the sixth ring edge after the release; and 24 resets of 4 to 200 edges with nothing
+  in flight at six phases of ``ring_clk``, measured.
+
+Two rules now hold in every test: once ``STATUS`` bit 1 reads clear it stays clear until the next
+accepted ``TEMPLATE_WRITE``, and once bit 0 reads clear at a ring edge more than three after
+``rst_n`` last fell and five after ``ring_rst_n`` last rose, it stays clear until the next
+accepted write to ``GAIN``, ``OFFSET`` or ``ECHO_LIMIT`` or the next fall of ``rst_n``. The
+three ring edges allow the copy request to reach the node. A measured reset prints the ring edges
+at which bit 0 reads set first after the fall and last after the release, and the ``clk`` edge
+from which ``hist_tready`` is high, edge 0 being the first at which ``rst_n`` is sampled high,
+and the test prints the range of each.
+
+``make eco3-before`` runs ``core_reset`` on release 1.6's RTL past the twentieth fault. It fails
+with 3 echo faults (rows 33 to 35, the histograms on template 21, carry the echoes of its old
+coefficients), 13 faults of bit 1's rule and 16 of bit 0's. The repaired RTL passes all twelve
+tests in the simulator at RTL and in the sign-off's build.
+
+Measurement of core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-measure`` runs test ``crossing_sweep``, which is not one of the sign-off's runs, on
+the repaired RTL, where it must pass, and on release 1.6's, where it fails bit 0's rule. It
+takes 180 resets after a ``GAIN`` write (ten widths from 4 to 34 edges, 18 times from 9 to 17.5
+ns) and 48 with nothing in flight (six widths from 4 to 200 edges, eight phases).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.7
+     - Release 1.6
+   * - Bit 0 set from, ring edge after the fall, nothing in flight
+     - 3rd or 4th
+     - 4th or 5th
+   * - Bit 0 set to, ring edge after the release, nothing in flight
+     - 5th to 8th
+     - 5th to 8th
+   * - Bit 0 set to, ring edge after the release, just after a transfer
+     - 5th to 11th
+     - 1st to 6th
+   * - ``hist_tready`` high from, ``clk`` edge, nothing in flight
+     - 7 to 34
+     - 7 to 34
+   * - ``hist_tready`` high from, ``clk`` edge, just after a transfer
+     - 7 to 64
+     - 7 to 17
+
+Test ``core_reset`` gives 7 to 35 for ``hist_tready`` with nothing in flight on both, and 7 to 63
+after a transfer on release 1.7, in the simulator at RTL; the sign-off's build, whose random
+streams differ, gives 7 to 62. The ranges are those of the samples taken, not bounds proved.
+
+Mutants of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-mutants`` (``eco3/mutants.mk``, in CI) makes six mutants of the repair's lines, each a
+sed edit run on ``core_reset``, and all six are killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Killed by
+   * - ``config_ack_cleared``
+     - The configuration acknowledge cleared in reset, as in release 1.6
+     - Bit 0's rule, at the resets of 8 to 18 edges
+   * - ``config_ack_held``
+     - The acknowledge held in reset whatever the request
+     - ``STATUS`` bit 0 set at the sixth ring edge after a reset of 200 edges
+   * - ``copy_not_busy``
+     - The copy request out of the node's busy term
+     - Bit 0's rule, from the first core reset of the test on
+   * - ``template_ack_cleared``
+     - The template acknowledge cleared in reset, as in release 1.6
+     - Bit 1's rule
+   * - ``template_mark_cleared``
+     - The template's written mark cleared in reset, as in release 1.6
+     - Case 1, whose histograms carry template 21's old coefficients
+   * - ``template_request_kept``
+     - The core's template request not stopped in reset
+     - The acknowledge edge of the phased releases, one ``clk`` edge early
+
+Patch check
+~~~~~~~~~~~
+
+``eco2/derive.py``, run by ``make eco3-patch``, simulates release 1.6's final netlist with the
+patch against the new synthesis on 4 x 8,192 random patterns, as for release 1.4, and found 0 of
+7,689 registers differing for each seed. A patch without the ring node's two gates, run by hand,
+was refused with 35 registers differing. The check is a sample; the sign-off's ``equiv`` and
+``rtl`` checks are the proof.
+
+Known gaps of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The ``!rst`` term of the template mark's set condition is told apart by no test: without it a
+  write whose last word comes at the reset's first edge is marked and not made again, with it
+  the write is made again whole. Both end with the template written once more at most and one
+  acknowledge.
+* The two-stage synchronizers resolve at once in simulation. A crossing whose acknowledge and copy
+  request change at the same ``clk`` edge is seen changing at the same ring edge, which silicon
+  need not do; the node's busy term holds in either order here, which the RTL shows and no
+  simulation does.
+* ``config_ack_cleared`` is killed only where a reset's end meets the acknowledge's fall, at
+  resets of 8 to 18 edges from 15.5 to 17.5 ns after the write; the ring edges there move with the
+  absolute time, so a change of the test before that point can move them.
+* The sign-off command splits a long coroutine of its line-coverage build of the bench into a
+  second file with a declaration of the bench's fail task outside its class, and the build then
+  stops. The script's coroutine keeps under the length at which this was seen (2,638 lines; 2,478
+  builds).
