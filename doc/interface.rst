@@ -443,11 +443,11 @@ Templates
 The four ``TEMPLATE_DATA`` registers stage a template. A write to ``TEMPLATE_WRITE`` sends the
 staged 128 bits and the template number to the core, which writes them into the template
 memory as two consecutive words (bits 63:0 at address 2t, bits 127:64 at 2t+1). If the template
-crossing is still busy, the write is answered with status retry and nothing is sent. The
-crossing is busy at most 12 cycles of ``ring_clk`` after the write, as the configuration
-crossing is. Once ``STATUS`` bit 1 reads clear it stays clear until the next accepted write to
-``TEMPLATE_WRITE``. The staging registers can be rewritten at any time, because the crossing
-holds its own copy.
+crossing is still busy, the write is answered with status retry and nothing is sent. Outside a
+core reset the crossing is busy at most 12 cycles of ``ring_clk`` after the write, as the
+configuration crossing is. Once ``STATUS`` bit 1 reads clear it stays clear until the next
+accepted write to ``TEMPLATE_WRITE``. The staging registers can be rewritten at any time,
+because the crossing holds its own copy.
 
 A histogram reads its template when it starts. A template write and a template read never
 interleave, so every histogram uses either the old or the new template whole. Which one it gets
@@ -523,9 +523,9 @@ Template crossing across a core reset
 
 A template crossing is pending across a core reset when the ring node accepted the write to
 ``TEMPLATE_WRITE`` before the release and the core had not finished writing the template before
-the reset took effect. Every write accepted while ``rst_n`` is low is pending in this sense. The core then
-writes the template again at fixed edges of ``clk``, counted from edge 0, the first rising edge
-of ``clk`` at which ``rst_n`` is sampled high.
+the reset took effect. Every write accepted while ``rst_n`` is low is pending in this sense. The
+core then writes the template again at fixed edges of ``clk``, counted from edge 0, the first
+rising edge of ``clk`` at which ``rst_n`` is sampled high.
 
 .. list-table:: Pending template after the release
    :header-rows: 1
