@@ -40,8 +40,15 @@ sign-off's from its recorded run on commit `2b6a889` in [runs/signoff.csv](runs/
 `vanderhoof_hpu_eco3`), "SIGNOFF PASS vanderhoof_hpu_eco3: 29 passed", and the bench's, the patch
 check's, the own checks' and the views' from the same build. The interface's section Crossing
 repair gives what firmware sees change, and the measurement of core resets (`make eco3-measure`)
-is in the document Vanderhoof-HPU verification, section Release 1.7. `make signoff` from a clean
-checkout and the release run are not yet run on this release.
+is in the document Vanderhoof-HPU verification, section Release 1.7.
+
+Release 1.7 is signed off and tagged `v1.7` at `d62fb32`. Run 027
+([runs/027_release_1_7.rst](runs/027_release_1_7.rst)), `make signoff` from a clean checkout of
+`d62fb32`, signed off all eight configurations in 131 min, each "SIGNOFF PASS", with every final
+DEF byte for byte that of its earlier run (release 1.7's `88d1a960`, run 026's) and every `record`
+check within its margin; the release run on the crossing repair, `signoff run
+signoff/vanderhoof_hpu_eco3.toml --release`, then passed on the same build (30 passed; lines 100%,
+branches 98.8%, mutants 96.7% of all and 95.0% of control by the design's own bench).
 
 ## Releases
 
@@ -54,7 +61,7 @@ checkout and the release run are not yet run on this release.
 | 1.4, zone range check, metal-only ECO on 1.3 | `01f5ee5`, `v1.4` | `vanderhoof_hpu_eco2` | signed off in run 019 |
 | 1.5, 12-tap derivative with a 256x64 template store | `31dadbc`, `v1.5` | `vanderhoof_hpu_taps12` | signed off in run 023 |
 | 1.6, low-power derivative in the slot of 1.5 | `a5b7e6d`, `v1.6` | `vanderhoof_hpu_lowpower` | signed off in run 025 |
-| 1.7, crossing repair, metal-only ECO on 1.6 | this commit, to be tagged `v1.7` | `vanderhoof_hpu_eco3` | signed off in run 026; `make signoff` from a clean checkout open |
+| 1.7, crossing repair, metal-only ECO on 1.6 | `d62fb32`, `v1.7` | `vanderhoof_hpu_eco3` | signed off in run 027 |
 
 The figures, notes and open items of releases 1.0 to 1.6, and the make targets of each, are in
 [doc/releases.rst](doc/releases.rst). Open in release 1.7: the sign-off's mutant survivors 14
@@ -76,8 +83,8 @@ scan checks and the failing case of each own check, for every release side by si
 and release 1.0). Release 1.7's stream (`eco3-ci`) runs its bench, coverage and mutants through
 the sign-off command, the new test on release 1.6's RTL, which must fail (`eco3-before`), the
 measurement of core resets (`eco3-measure`) and the six mutants of the new lines. On a clean clone
-of `3b20031`, before release 1.7's stream, with an empty HOME and no other environment it took 16
-min 49 s.
+of `d62fb32`, with an empty HOME and no other environment, it took 18 min 28 s, beside the first
+19 minutes of run 027.
 
     make signoff
 
