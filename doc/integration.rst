@@ -506,16 +506,17 @@ eco3-views`` writes its views into ``build/eco3/views``, and its abstract's pins
 release 1.6's. ``ID`` reads revision 0x03 as in release 1.6, so firmware cannot tell the two
 apart by ``ID``.
 
-What firmware sees (document Vanderhoof-HPU interface, sections Configuration, Templates,
-Template crossing across a core reset and Crossing repair): each crossing is acknowledged once
-across a core reset, so ``STATUS`` bits 0 and 1, once they read clear, stay clear until the next
-accepted write, and a ``TEMPLATE_WRITE`` accepted during a core reset is written whole. After a
-core reset that came just after the core took a configuration transfer, the copy follows that
-transfer, so ``hist_tready`` rises at most 64 cycles of ``clk`` after the release, against 17 in
-release 1.6. The repair takes six of the 494 spare cells, in groups 7, 8 and 18 beside the ring
-node, and 488 stay tied; its 19 nets are routed on M2 to M5. The timing, power, leakage, IR drop,
-skew and Vt figures of the table in section Low-power derivative hold unchanged (run 026), and the
-changed paths keep at least +247.2 ps of setup at SS and +42.0 ps of hold at FF.
+What firmware sees (document Vanderhoof-HPU interface, sections Configuration, Templates, Template
+crossing across a core reset and Crossing repair): each crossing is acknowledged once across a core
+reset, so ``STATUS`` bits 0 and 1, once they read clear, stay clear until the next accepted write to
+their crossing, or for bit 0 the next core reset, and a ``TEMPLATE_WRITE`` accepted during a core
+reset is written whole. After a core reset that came just after the core took a configuration
+transfer, the copy follows that transfer, so ``hist_tready`` rises at most 64 cycles of ``clk``
+after the release, against 17 in release 1.6. The repair takes six of the 494 spare cells, in groups
+7, 8 and 18 beside the ring node, and 488 stay tied; its 19 nets are routed on M2 to M5. The timing,
+power, leakage, IR drop, skew and Vt figures of the table in section Low-power derivative hold
+unchanged (run 026), and the changed paths keep at least +247.2 ps of setup at SS and +42.0 ps of
+hold at FF.
 
 Macro
 -----
