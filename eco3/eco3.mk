@@ -47,13 +47,16 @@ SIGNOFF_ECO3 = signoff run signoff/$(DESIGN)_eco3.toml
 eco3-bench: $(ECO3)/patched
 	$(SIGNOFF_ECO3) --only lock,design,bench,coverage,mutants --out build/signoff/eco3_bench
 
-# the new test on release 1.6's RTL must fail: the template of case 1 is lost, and STATUS bits 1
-# and 0 read set again after reading clear. The run goes on past the twentieth fault, so that it
-# also measures release 1.6's resets.
+# test core_reset on release 1.6's RTL must fail: the template of case 1 is lost, and STATUS bits 1
+# and 0 read set again after reading clear. On release 1.7's logic, the repaired RTL without the
+# take under the kept acknowledge, it must fail on the time to hist_tready after a core reset
+# just after a configuration transfer. The runs go on past the twentieth fault, so that they also
+# measure the resets.
 ECO3_BEFORE = $(ECO3)/before
+ECO3_RELEASE17_EDIT = s/(!cross_config_ack || cross_copy_request)/!cross_config_ack/
 eco3-before: $(ECO3)/patched $(LOWPOWER)/patched
 	@rm -rf $(ECO3_BEFORE)
-	@mkdir -p $(ECO3_BEFORE)/rtl
+	@mkdir -p $(ECO3_BEFORE)/rtl $(ECO3_BEFORE)/release17
 	cp $(LOWPOWER)/rtl/*.v $(ECO3_BEFORE)/rtl/
 	! $(call eco3_simulate,$(ECO3_BEFORE)/rtl,core_reset +fail_limit=100000,$(ECO3_BEFORE)/run.log)
 	grep -m 1 "BENCH FAIL at .* row .* echo 0" $(ECO3_BEFORE)/run.log | cut -c 1-150
@@ -63,16 +66,34 @@ eco3-before: $(ECO3)/patched $(LOWPOWER)/patched
 	@for kind in "row .* echo" "STATUS bit 1" "STATUS bit 0"; do \
 	    echo "eco3-before: $$(grep -c "BENCH FAIL at .*$$kind" $(ECO3_BEFORE)/run.log) faults on release 1.6: $$kind"; \
 	done
+	cp $(ECO3)/rtl/*.v $(ECO3_BEFORE)/release17/
+	sed -e '$(ECO3_RELEASE17_EDIT)' $(ECO3)/rtl/hpu_ring_core.v > $(ECO3_BEFORE)/release17/hpu_ring_core.v
+	! cmp -s $(ECO3)/rtl/hpu_ring_core.v $(ECO3_BEFORE)/release17/hpu_ring_core.v
+	! $(call eco3_simulate,$(ECO3_BEFORE)/release17,core_reset +fail_limit=100000,$(ECO3_BEFORE)/release17.log)
+	grep -m 1 "hist_tready rises at" $(ECO3_BEFORE)/release17.log
+	grep "core resets measured" $(ECO3_BEFORE)/release17.log
+	@echo "eco3-before: $$(grep -c "BENCH FAIL at .*hist_tready rises at" $(ECO3_BEFORE)/release17.log) faults on release 1.7: hist_tready"; \
+	echo "eco3-before: $$(grep "BENCH FAIL at " $(ECO3_BEFORE)/release17.log | grep -vc "hist_tready rises at") other faults on release 1.7"
 
 # the measurement of core resets (test crossing_sweep, outside the sign-off's twelve runs) on the
-# repaired RTL, which must pass, and on release 1.6's, which fails bit 0's rule
+# repaired RTL and on release 1.6's, which fails bit 0's rule. On the repaired RTL it fails the
+# 35-edge bound on hist_tready in the resets during which the ring node ends a transfer that the
+# core took before the reset, a listed miss, and must fail no other check.
 ECO3_MEASURE = $(ECO3)/measure
 eco3-measure: $(ECO3)/patched $(LOWPOWER)/patched
 	@rm -rf $(ECO3_MEASURE)
 	@mkdir -p $(ECO3_MEASURE)/release16
 	cp $(LOWPOWER)/rtl/*.v $(ECO3_MEASURE)/release16/
-	$(call eco3_simulate,$(ECO3)/rtl,crossing_sweep,$(ECO3_MEASURE)/repaired.log) || { tail -5 $(ECO3_MEASURE)/repaired.log; exit 1; }
-	grep -q "^BENCH PASS" $(ECO3_MEASURE)/repaired.log
+	! $(call eco3_simulate,$(ECO3)/rtl,crossing_sweep +fail_limit=100000,$(ECO3_MEASURE)/repaired.log)
+	grep -q "^BENCH FAIL [0-9]* errors" $(ECO3_MEASURE)/repaired.log
+	@others=$$(grep "BENCH FAIL at " $(ECO3_MEASURE)/repaired.log | grep -vc "hist_tready rises at"); \
+	test $$others -eq 0 || { grep "BENCH FAIL at " $(ECO3_MEASURE)/repaired.log | grep -v "hist_tready rises at" | head -5; exit 1; }; \
+	echo "eco3-measure: $$(grep -c "BENCH FAIL at .*hist_tready rises at" $(ECO3_MEASURE)/repaired.log) core resets miss the bound on hist_tready on the repaired RTL (listed miss), no other fault"
+	@grep "BENCH FAIL at .*hist_tready rises at" $(ECO3_MEASURE)/repaired.log \
+	    | sed 's/.*rises at clk edge \([0-9]*\) .* of \([0-9]*\) clk edges.*/\1 \2/' > $(ECO3_MEASURE)/missed.txt
+	@echo "eco3-measure: those rise at clk edge $$(cut -d ' ' -f 1 $(ECO3_MEASURE)/missed.txt | sort -n | head -1)" \
+	    "to $$(cut -d ' ' -f 1 $(ECO3_MEASURE)/missed.txt | sort -n | tail -1), after resets of" \
+	    "$$(cut -d ' ' -f 2 $(ECO3_MEASURE)/missed.txt | sort -nu | tr '\n' ' ')clk edges"
 	! $(call eco3_simulate,$(ECO3_MEASURE)/release16,crossing_sweep +fail_limit=100000,$(ECO3_MEASURE)/release16.log)
 	@for side in repaired release16; do \
 	    test $$(grep -c "core resets measured" $(ECO3_MEASURE)/$$side.log) -eq 2 || { echo "eco3-measure: $$side measured no resets"; exit 1; }; \

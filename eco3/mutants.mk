@@ -18,6 +18,11 @@ eco3_mutant = $(eval ECO3_MUTANT_NAMES += $(1))$(eval ECO3_MUTANT.$(1).file := $
 # configuration acknowledge through a core reset: cleared as in release 1.6, or held alone
 $(call eco3_mutant,config_ack_cleared,hpu_ring_core.v,core_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= 1\x27b0;/)
 $(call eco3_mutant,config_ack_held,hpu_ring_core.v,core_reset,s/cross_config_ack   <= cross_config_ack && config_request;/cross_config_ack   <= cross_config_ack;/)
+# the take after the release under the kept acknowledge: left out, as in release 1.7, made the
+# only take, or made to need both terms
+$(call eco3_mutant,take_as_release17,hpu_ring_core.v,core_reset,s/(!cross_config_ack || cross_copy_request)/!cross_config_ack/)
+$(call eco3_mutant,take_on_copy_only,hpu_ring_core.v,core_reset,s/(!cross_config_ack || cross_copy_request)/cross_copy_request/)
+$(call eco3_mutant,take_needs_both,hpu_ring_core.v,core_reset,s/(!cross_config_ack || cross_copy_request)/(!cross_config_ack \&\& cross_copy_request)/)
 # the copy request out of the ring node's busy
 $(call eco3_mutant,copy_not_busy,hpu_ring.v,core_reset,s/ || config_pending || copy_request;/ || config_pending;/)
 # template write through a core reset: the acknowledge or the mark cleared in reset, as in

@@ -14,6 +14,7 @@ proc flops {pattern} {
 
 set groups [list \
     "configuration ack"   [flops {u_ring_core.cross_config_ack*}] \
+    "configuration take"  [concat [flops {u_ring_core.config_*}] [flops {u_ring_core.cross_copy_request*}]] \
     "template mark"       [flops {u_ring_core.template_written*}] \
     "template ack"        [flops {u_ring_core.cross_template_ack*}] \
     "ring node"           [flops {u_ring.*}] \
