@@ -79,9 +79,9 @@ vanderhoof_hpu_eco3,max_delays_ns,10.941
 vanderhoof_hpu_eco3,period_ns,0.941
 vanderhoof_hpu_eco3,power_mw,29.2759
 vanderhoof_hpu_eco3,setup_slack_ns,0.024165
-vanderhoof_hpu_eco3,synth_cells,35844
+vanderhoof_hpu_eco3,synth_cells,35738
 vanderhoof_hpu_eco3,timed_endpoints,41991
-vanderhoof_hpu_eco3,wire_length_um,272095
+vanderhoof_hpu_eco3,wire_length_um,272119
 vanderhoof_hpu_grade2,bench_cycles,10604
 vanderhoof_hpu_grade2,bench_cycles_per_histogram,520
 vanderhoof_hpu_grade2,bench_cycles_per_histogram_limit_1,520
