@@ -570,3 +570,44 @@ built, from the simulations of the new bench test. They are numbered 41 and 42.
        widths from 4 to 34 edges at 18 times from 9 to 17.5 ns, 180 resets.
      - The mutant ``config_ack_cleared`` (release 1.6's acknowledge in reset) is killed, and
        release 1.6's RTL fails bit 0's rule 16 times in test ``core_reset`` (``make eco3-before``).
+
+Release 1.8
+-----------
+
+Release 1.7's slowdown of ``hist_tready`` after a core reset is finding 43, and what its mend
+leaves is finding 44.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 43
+     - Release 1.7's core keeps its configuration acknowledge through a core reset but returns
+       the configuration to its reset values, and then waits for the copy, which the node starts
+       only once the handshake has returned to idle. After a reset of four ``clk`` edges that
+       comes just after the core took a transfer, ``hist_tready`` rises up to 64 cycles of
+       ``clk`` after the release, where any other core reset alone takes at most 35 and release
+       1.6 took at most 17.
+     - medium
+     - While its copy request stands, the core takes a standing request again under the
+       acknowledge that it kept, and the take clears the copy request.
+     - Every measured reset of the bench must raise ``hist_tready`` by ``clk`` edge 35; test
+       ``core_reset`` adds 41 resets of four edges from 0 to 30 ns after a ``GAIN`` write. Release
+       1.7's logic fails that bound 62 times in the test (``make eco3-before``), and the mutants
+       ``take_as_release17``, ``take_on_copy_only`` and ``take_needs_both`` are killed.
+   * - 44
+     - After the mend, a reset during which the node ends the transfer that the core took before
+       it still loses the values, and the copy follows. When the release comes just after the
+       node's request fell, ``hist_tready`` rises up to 39 cycles after it: 25 of the 515 resets
+       after a transfer that test ``crossing_sweep`` measures, of 14 to 30 edges.
+     - low
+     - None: to keep the taken values across such a reset the core would need a state that
+       holds while the node's request is low and ``rst_n`` is low, which a power-up reset also
+       shows, so a power-up would leave it unknown. Listed as a miss of release 1.8.
+     - ``make eco3-measure`` runs ``crossing_sweep``, which must fail the bound in these resets
+       and in no other check, and reports them.

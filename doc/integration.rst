@@ -497,26 +497,31 @@ because the smaller tree clocks their registers earlier, and keep +217.9 ps.
 Crossing repair
 ---------------
 
-Release 1.7 is release 1.6 with the two crossings from the ring node mended across a core reset,
-in metal alone on release 1.6's final layout. Its outline, pins, pin order, ports, supply straps,
-macro places, placement, clock tree, clocks, modes and port delays are release 1.6's, and every
-shape from V5 up is unchanged, which the sign-off's frozen check confirms against release 1.6's
-final DEF; the top takes it in release 1.6's slot with the same routes to its pins. ``make
-eco3-views`` writes its views into ``build/eco3/views``, and its abstract's pins and size equal
-release 1.6's. ``ID`` reads revision 0x03 as in release 1.6, so firmware cannot tell the two
-apart by ``ID``.
+Releases 1.7 and 1.8 are release 1.6 with the two crossings from the ring node mended across a
+core reset, in metal alone on release 1.6's final layout; release 1.8 also takes a standing
+configuration request again after a core reset, and takes release 1.7's place in configuration
+``vanderhoof_hpu_eco3``. Their outline, pins, pin order, ports, supply straps, macro places,
+placement, clock tree, clocks, modes and port delays are release 1.6's, and every shape from V5 up
+is unchanged, which the sign-off's frozen check confirms against release 1.6's final DEF; the top
+takes either in release 1.6's slot with the same routes to its pins. ``make eco3-views`` writes
+release 1.8's views into ``build/eco3/views``, and its abstract's pins and size equal release
+1.6's. ``ID`` reads revision 0x03 as in release 1.6, so firmware cannot tell the three apart by
+``ID``.
 
 What firmware sees (document Vanderhoof-HPU interface, sections Configuration, Templates, Template
 crossing across a core reset and Crossing repair): each crossing is acknowledged once across a core
 reset, so ``STATUS`` bits 0 and 1, once they read clear, stay clear until the next accepted write to
 their crossing, or for bit 0 the next core reset, and a ``TEMPLATE_WRITE`` accepted during a core
 reset is written whole. After a core reset that came just after the core took a configuration
-transfer, the copy follows that transfer, so ``hist_tready`` rises at most 64 cycles of ``clk``
-after the release, against 17 in release 1.6. The repair takes six of the 494 spare cells, in groups
-7, 8 and 18 beside the ring node, and 488 stay tied; its 19 nets are routed on M2 to M5. The timing,
-power, leakage, IR drop, skew and Vt figures of the table in section Low-power derivative hold
-unchanged (run 026), and the changed paths keep at least +247.2 ps of setup at SS and +42.0 ps of
-hold at FF.
+transfer, release 1.8's core takes that transfer again under the same acknowledge if the node's
+request still stands at the release, and ``hist_tready`` rises within 35 cycles of ``clk``; if the
+node ends the transfer during the reset, the copy follows it and ``hist_tready`` rises up to 39
+cycles after the release, a miss of release 1.8 (section Clocks and resets). Release 1.7 waits for
+the copy after every such reset, up to 64 cycles. Release 1.8 takes seven of the 494 spare cells, in
+groups 7, 8 and 18 beside the ring node, and 487 stay tied; its 22 nets are routed on M2 to M5. The
+figures of the table in section Low-power derivative hold unchanged (run 028) but setup at FF,
++304.4 ps against +305.5 ps, and the changed paths keep at least +128.5 ps of setup at SS and +42.3
+ps of hold at FF.
 
 Macro
 -----
@@ -685,10 +690,12 @@ reset synchronizer, within 941 ps of the pin, and has no hold requirement. The c
 must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring node 3 of
 ``ring_clk`` while ``ring_rst_n`` is low. The two resets may be released in either order. After
 a core reset alone, ``hist_tready`` rises 7 to 35 cycles of ``clk`` after the release, by the
-reset's width and the phase of ``ring_clk``. In release 1.7 it rises at most 64 cycles after the
-release of a core reset that came just after the core took a configuration transfer, since the
-copy then follows that transfer (releases 1.0 to 1.6: at most 17). After both resets it rises
-at most 68 cycles after the later release. In functional use ``test_mode`` and ``scan_en`` must
+reset's width and the phase of ``ring_clk``. A miss of release 1.8: after a core reset during
+which the ring node ends a configuration transfer that the core took before the reset, it rises
+up to 39 cycles after the release when the release comes just after the node's request fell, as
+the copy then follows that transfer (resets of 14 to 30 edges in the measurement). Release 1.7
+misses it further: up to 64 cycles after any core reset that came just after the core took a
+configuration transfer. After both resets it rises at most 68 cycles after the later release. In functional use ``test_mode`` and ``scan_en`` must
 be held at 0.
 
 Port budgets

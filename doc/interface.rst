@@ -410,7 +410,7 @@ has taken the values and the handshake has returned to idle, which takes at most
 ``ring_clk``. A core reset keeps the crossing busy, so that ``STATUS`` bit 0 reads set and writes
 to ``GAIN``, ``OFFSET`` and ``ECHO_LIMIT`` are answered retry, from the third or fourth rising
 edge of ``ring_clk`` after ``rst_n`` falls until at most the eighth after the release, or the
-eleventh when the core had taken a transfer just before its reset took effect (section Resets).
+ninth when the core had taken a transfer just before its reset took effect (section Resets).
 Once bit 0 reads clear it stays clear until the next accepted write to ``GAIN``, ``OFFSET`` or
 ``ECHO_LIMIT`` or the next core reset.
 
@@ -494,8 +494,10 @@ release is synchronous. In test mode (``test_mode`` high) each domain's reset fo
      - The core asks the ring node for a copy of the configuration when its reset takes effect,
        and takes it after the release. ``hist_tready`` rises only when it has arrived. The first
        transfer that the core takes after the reset, the copy or one that the node had sent and
-       the core had not yet taken, serves as the copy. A transfer that the core took before its
-       reset took effect is not taken again, and the copy follows it.
+       the core had not yet taken, serves as the copy. So does a transfer that the core took
+       before its reset took effect and whose request the node still holds at the release: the
+       core takes it again under the acknowledge that it kept, and the node sees one
+       acknowledge. If the node ends that transfer during the reset, the copy follows it.
      - The node sends its reset values (gain 1.0, offset 0, echo limit 4) to the core.
    * - Unaffected
      - Image pass-through, ring node
@@ -589,8 +591,9 @@ Requests that meet
      - The template is written again whole after the reset, at the edges given in section
        Resets, or for release 1.5 in section 12-tap derivative
    * - Core reset just after a crossing's acknowledge
-     - The crossing ends once: the template is not written again, the configuration is not taken
-       again and the copy follows it (section Resets)
+     - The crossing ends once: the template is not written again, and the configuration is taken
+       again under the same acknowledge if its request still stands at the release, or else the
+       copy follows it (section Resets)
 
 Speed grade 2
 -------------
@@ -759,12 +762,18 @@ edge 0, which is the second.
 Crossing repair
 ---------------
 
-Release 1.7, the crossing repair, is release 1.6 with the two crossings from the ring node to
-the core mended across a core reset, made in metal alone on release 1.6's final layout. Its
-ports, pins, outline, clocks, port delays, registers and latencies in cycles are those of release
-1.6, and ``ID`` reads revision 0x03 in both, so firmware cannot tell them apart by ``ID``. Every
-rule of this document holds for it. In releases 1.0 to 1.6 a core reset clears the core's
-acknowledge of both crossings:
+Releases 1.7 and 1.8, the crossing repair, are release 1.6 with the two crossings from the ring
+node to the core mended across a core reset, made in metal alone on release 1.6's final layout;
+release 1.8 also takes a standing configuration request again after a core reset. Their ports,
+pins, outline, clocks, port delays, registers and latencies in cycles are those of release 1.6,
+and ``ID`` reads revision 0x03 in all three, so firmware cannot tell them apart by ``ID``. Every
+rule of this document holds for release 1.8. It misses one figure of the integration notes
+(section Clocks and resets): after a core reset during which the ring node ends a configuration
+transfer that the core took before the reset, ``hist_tready`` rises up to 39 cycles of ``clk``
+after the release when the release comes just after the node's request fell, against at most 35
+for any other core reset alone.
+
+In releases 1.0 to 1.6 a core reset clears the core's acknowledge of both crossings:
 
 * A core reset just after the core acknowledged a template crossing ends that crossing twice.
   The template is written once more after the release and acknowledged a second time, and
@@ -773,13 +782,16 @@ acknowledge of both crossings:
   then, can be retired by the second acknowledge and never written, with ``STATUS`` showing the
   crossing idle.
 * A core reset just after the core took a configuration transfer makes it take the transfer
-  again after the release. No value is lost, but ``STATUS`` bit 0 can read clear, then set, then
-  clear, with no new write.
+  again after the release and acknowledge it a second time. No value is lost, but ``STATUS``
+  bit 0 can read clear, then set, then clear, with no new write.
 * The ring node does not count the core's copy request as busy, so after a core reset with
   nothing in flight bit 0 reads set from the fourth or fifth rising edge of ``ring_clk`` after
-  ``rst_n`` falls, one edge later than in release 1.7.
-* After a core reset just after a configuration transfer, ``hist_tready`` rises at most 17
-  cycles of ``clk`` after the release, against 64 in release 1.7, whose core waits for the copy.
+  ``rst_n`` falls, one edge later than in releases 1.7 and 1.8.
+
+In release 1.7 the core keeps its configuration acknowledge through a core reset but does not
+take the standing request again, and waits for the copy: after a core reset just after a
+configuration transfer, ``hist_tready`` rises up to 64 cycles of ``clk`` after the release and
+``STATUS`` bit 0 reads set up to the eleventh rising edge of ``ring_clk`` after it.
 
 Release 1.0
 -----------

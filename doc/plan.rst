@@ -2314,3 +2314,45 @@ Run 026 signs the repair off with release 1.6's figures: setup +24.2 ps at SS an
 at FF, 29.28 mW at TT, 49.00 uW of standard-cell leakage, 0.80% of static drop and the same Vt
 shares, skew and scan chains. The wire length grows by 152 um to 272,095 um, and the changed
 paths keep at least +247.2 ps of setup at SS and +42.0 ps of hold at FF.
+
+Release 1.8: configuration take after a core reset
+--------------------------------------------------
+
+In release 1.7 a core reset that comes just after the core took a configuration transfer keeps
+the acknowledge, as it must, but still returns the configuration to its reset values. The core
+then waits for the copy, which the node starts only once the transfer's handshake has returned to
+idle through both synchronizers, about six cycles of ``ring_clk`` after its request rose, and
+``hist_tready`` rises up to 64 cycles of ``clk`` after the release, where any other core reset
+alone takes at most 35 (design review, finding 43). Release 1.8 is release 1.7 with this mended
+in the same way, in metal alone on release 1.6's final layout, in configuration
+``vanderhoof_hpu_eco3`` with the same limits and the same frozen checks against release 1.6's
+final DEF. It takes release 1.7's place under ``eco3/`` and ``build/eco3``; release 1.7 builds
+from its tag.
+
+RTL
+~~~
+
+The core takes a configuration request while it has not acknowledged it, as before, and also while
+its copy request stands, that is while it has no configuration:
+``config_take = config_request && (!cross_config_ack || cross_copy_request)``. A request that
+stands at the release after the core acknowledged it before its reset took effect is then taken
+again at once, under the acknowledge that it kept, so the node still sees one acknowledge, and the
+take clears the copy request, so no copy follows. The node's hold registers allow the second take,
+since they stay unchanged from before the request rises until the node has seen the acknowledge
+low. The copy request is the complement of ``config_ready`` after every reset; the patch reads it
+because its flop sits beside the ring node, where ``config_ready``'s sits about 100 um away.
+
+A reset during which the node ends the transfer, the request falling while ``rst_n`` is low, still
+loses the values, and the copy follows once the handshake has returned to idle. When its release
+comes just after the request fell, ``hist_tready`` rises up to 39 cycles after it, a listed miss
+(design review, finding 44): the core cannot keep the taken values across such a reset without a
+state that a power-up reset would leave unknown, since the node's request is low in both.
+
+Patch
+~~~~~
+
+One spare NOR2 more than release 1.7, seven in all: the NOR2 of the acknowledge's ``QN`` and the
+copy request gives ``cross_config_ack && !cross_copy_request``, and the input of the released OR2
+that gives the take's complement moves onto it from the acknowledge. The patch check finds no
+register of 7,689 differing from the new synthesis on 4 x 8,192 patterns; the touched nets have no
+wiring on M6 or above, and 22 nets are routed again on M2 to M5 with no violation.

@@ -2,8 +2,8 @@ Releases
 ========
 
 This document keeps the figures, notes and make targets of releases 1.0 to 1.5 as they stood at
-release 1.5, and those of release 1.6 as they stood at release 1.6. The README gives the latest
-release and the state of every release.
+release 1.5, those of release 1.6 as they stood at release 1.6 and those of release 1.7 as they
+stood at release 1.7. The README gives the latest release and the state of every release.
 
 Six releases stand, and ``make signoff`` rebuilds and signs off all six from a clean checkout. Run
 023 (`runs/023_release_1_5.rst <../runs/023_release_1_5.rst>`_), ``make signoff`` from a clean
@@ -45,6 +45,125 @@ signed off and tagged ``v1.5`` at ``31dadbc``.
      - ``31dadbc``, ``v1.5``
      - 941 ps
      - signed off in run 023
+
+Release 1.7, crossing repair
+----------------------------
+
+Release 1.7 is release 1.6 with the two crossings from the register ring to the core mended across a
+core reset, made in metal alone on release 1.6's final layout with six of its spare cells, in
+release 1.6's slot. Its files were under ``eco3/`` and its configuration was
+``vanderhoof_hpu_eco3``; from release 1.8 on, which takes its place there, it builds and signs off
+from its tag ``v1.7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Release 1.7
+     - Run
+     - State
+   * - Template crossing across a core reset
+     - a ``TEMPLATE_WRITE`` accepted while ``rst_n`` is low written whole; ``STATUS`` bit 1, once
+       clear, clear until the next accepted ``TEMPLATE_WRITE``
+     - test ``core_reset``: case 1 (two core resets, template 21 written while ``rst_n`` is low, its
+       histograms checked) and 18 resets with ``STATUS`` in every ring cycle pass; release 1.6's RTL
+       fails with 3 echo and 13 bit-1 faults
+     - 026
+     - met
+   * - Configuration crossing across a core reset
+     - acknowledged once; ``STATUS`` bit 0, once clear, clear until the next configuration write or
+       core reset
+     - 40 resets after a ``GAIN`` write and 24 with nothing in flight pass; release 1.6's RTL fails
+       with 16 bit-0 faults
+     - 026
+     - met
+   * - Function
+     - release 1.6's otherwise, bit-exact against the model
+     - 12 of 12 bench runs on the RTL, 24 of 24 on the synthesized and final netlists
+     - 026
+     - met
+   * - Coverage
+     - 90% of lines and branches (sign-off bars)
+     - 100% lines, 98.8% branches by the design's own bench
+     - 026
+     - met
+   * - Mutants
+     - 85% of all, 70% of control (sign-off bars); new lines' mutants killed
+     - 96.7% of all, 95.0% of control, survivors 14 and 102 as in release 1.6; 6 of 6 of the new
+       lines
+     - 026; new lines in CI
+     - met
+   * - Equivalence
+     - final netlist equal to the new synthesis and the RTL
+     - sign-off ``equiv`` (no point left) and ``rtl`` pass; patch simulated against the new
+       synthesis, 0 of 7,689 registers differing on 4 x 8,192 patterns
+     - 026
+     - met
+   * - Slot and metal only
+     - release 1.6's ports, pins, pin order and outline; placement, clock tree and V5 up unchanged
+     - frozen check 16 of 16 against release 1.6's final DEF; 6 of 494 spares taken, 19 nets routed
+       again on M2 to M5
+     - 026
+     - met
+   * - Setup and hold
+     - no violation, both modes, every corner
+     - +24.2 ps at SS, +10.9 ps hold at FF, as release 1.6; changed paths at least +247.2 ps setup
+       and +42.0 ps hold
+     - 026
+     - met
+   * - Power, leakage, IR drop
+     - at most 32.0 mW (locked goal); 2% per rail
+     - 29.28 mW; standard-cell leakage 49.00 uW; 0.80%
+     - 026
+     - met
+   * - Routing, DRC, LVS
+     - clean
+     - 0 router violations, 0 DRC on 40 of 200 windows, LVS clean
+     - 026
+     - met
+   * - Own checks
+     - floorplan and scan, scan shift, four-state reset, utilization, skew, SRAM clocks, leakage,
+       Vt, spares
+     - all pass; utilization 56.4% at the end, SLVT 7.3% without spares, nine chains shift
+     - 026
+     - met
+   * - Hand-off views
+     - built and read back, abstract equal to release 1.6's
+     - LEF, Liberty SS/TT/FF, netlists, SPEF, SDC of both modes, pins, scan chains, GDS, spare list;
+       every read-back passes; 820 pins and size equal
+     - 026
+     - met
+
+Every figure in the table comes from run 026 (`runs/026_crossing_repair.rst
+<../runs/026_crossing_repair.rst>`_): the sign-off's from its recorded run on commit ``2b6a889`` in
+`runs/signoff.csv <../runs/signoff.csv>`_ (rows ``vanderhoof_hpu_eco3``), "SIGNOFF PASS
+vanderhoof_hpu_eco3: 29 passed", and the bench's, the patch check's, the own checks' and the views'
+from the same build. The interface's section Crossing repair gives what firmware sees change, and
+the measurement of core resets (``make eco3-measure``) is in the document Vanderhoof-HPU
+verification, section Release 1.7.
+
+Release 1.7 is signed off and tagged ``v1.7`` at ``d62fb32``. Run 027 (`runs/027_release_1_7.rst
+<../runs/027_release_1_7.rst>`_), ``make signoff`` from a clean checkout of ``d62fb32``, signed off
+all eight configurations in 131 min, each "SIGNOFF PASS", with every final DEF byte for byte that of
+its earlier run (release 1.7's ``88d1a960``, run 026's) and every ``record`` check within its
+margin; the release run on the crossing repair, ``signoff run signoff/vanderhoof_hpu_eco3.toml
+--release``, then passed on the same build (30 passed; lines 100%, branches 98.8%, mutants 96.7% of
+all and 95.0% of control by the design's own bench).
+
+Open in release 1.7: the sign-off's mutant survivors 14 and 102 are killed only by benches that
+probe inside the design, outside the sign-off; the SRAM views are typical-only estimates without
+layout, so SRAM timing, power and IR drop are estimates and the SRAMs are black boxes in DRC and
+LVS; the DRC deck runs on a sample of the die's windows; the reset measurements are samples in
+simulation, and the synchronizers resolve at once there; ``ID`` reads revision 0x03 in releases 1.6
+and 1.7 alike, so firmware cannot tell them apart by it; after a core reset that comes just after
+the core took a configuration transfer, ``hist_tready`` rises up to 64 cycles of ``clk`` after the
+release, against 35 for any other core reset alone (design review, finding 43), which release 1.8
+mends.
+
+The picture `layout_release17.png <layout_release17.png>`_ shows release 1.7, drawn by ``make
+eco3-picture`` at its tag.
+
 
 Release 1.6, low-power derivative
 ---------------------------------

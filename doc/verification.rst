@@ -1300,3 +1300,120 @@ Known gaps of release 1.7
   second file with a declaration of the bench's fail task outside its class, and the build then
   stops. The script's coroutine keeps under the length at which this was seen (2,638 lines; 2,478
   builds).
+
+Release 1.8
+-----------
+
+Release 1.8 changes one line of release 1.7's RTL, the configuration take of the core, and the
+bench; ``eco3/rtl.patch`` and ``eco3/bench.patch`` carry both releases' changes from release
+1.6. The model is unchanged.
+
+Bench changes
+~~~~~~~~~~~~~
+
+* Every measured core reset must raise ``hist_tready`` by ``clk`` edge 35, edge 0 being the
+  first at which ``rst_n`` is sampled high; a later rise fails with its edge and the reset's
+  width.
+* Test ``core_reset`` adds 41 resets of four ``clk`` edges from 0 to 30 ns after the ring edge
+  that samples a ``GAIN`` write, in steps of 0.75 ns, each with ``STATUS`` read in every ring
+  cycle and measured. Up to 9.4 ns the core has not yet taken the transfer; later, it has, and
+  the node's request still stands at the release.
+* A reset whose fall would come at a ring edge falls 0.2 ns after it, so that the ring edges of
+  the measurement count from it without a race; it applies at 0 and 30 ns.
+* Test ``crossing_sweep`` adds the same 41 resets and 294 of 14 to 40 edges by twos, from 0 to
+  30 ns in steps of 1.5 ns.
+
+``make eco3-before`` now also runs ``core_reset`` on release 1.7's logic, the repaired RTL with
+the take's new term removed by a sed edit, past the twentieth fault. It fails 62 times on the
+bound, up to ``clk`` edge 64, and in no other check. Release 1.6's RTL still fails with 3 echo
+faults, 13 of bit 1's rule and now 23 of bit 0's, the new resets adding seven. Release 1.8's RTL
+passes all twelve tests in the simulator at RTL and in the sign-off's build.
+
+Measurement of core resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-measure`` runs ``crossing_sweep`` on release 1.8's RTL and on release 1.6's. On
+release 1.8's it fails the bound in 25 of its 515 resets after a ``GAIN`` write, at ``clk`` edge
+36 to 39, after resets of 14 to 30 edges whose release comes just after the node's request fell
+(design review, finding 44), and in no other check; the target requires exactly that, and prints
+the count. In the simulator at RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.8
+     - Release 1.7
+     - Release 1.6
+   * - Bit 0 set from, ring edge after the fall, nothing in flight
+     - 3rd or 4th
+     - 3rd or 4th
+     - 4th or 5th
+   * - Bit 0 set to, ring edge after the release, nothing in flight
+     - 5th to 8th
+     - 5th to 8th
+     - 5th to 8th
+   * - Bit 0 set to, ring edge after the release, just after a transfer
+     - 3rd to 9th
+     - 5th to 11th
+     - 1st to 6th
+   * - ``hist_tready`` high from, ``clk`` edge, nothing in flight
+     - 7 to 34
+     - 7 to 34
+     - 7 to 34
+   * - ``hist_tready`` high from, ``clk`` edge, just after a transfer
+     - 7 to 39
+     - 7 to 64
+     - 7 to 25
+
+Test ``core_reset`` gives 7 to 35 with nothing in flight and 7 to 32 after a transfer on release
+1.8, and 7 to 64 after a transfer on release 1.7's logic. The ranges are those of the samples
+taken, not bounds proved; release 1.7's 64 in ``crossing_sweep`` was 63 in its own sweep.
+
+Mutants of the new line
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco3-mutants`` adds four mutants of the take; with release 1.7's six, 10 of 10 are killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Edit
+     - Killed by
+   * - ``take_as_release17``
+     - The copy request's term left out, as in release 1.7
+     - The bound, at the four-edge resets after a transfer
+   * - ``take_on_copy_only``
+     - The take on the copy request alone
+     - The first configuration write, never taken
+   * - ``take_needs_both``
+     - Both terms needed
+     - The first configuration write, never taken
+   * - ``take_while_held``
+     - The acknowledge's term stuck at 1, so the take stands whenever the request does
+     - The take watch, in the cycle after the first take
+
+The sign-off's draw on release 1.8 catches 28 of its 30 mutants over all modules (93.3%) and 19
+of 20 of control (95.0%). Survivors 14 and 102 are release 1.6's. The new survivor 7 is
+``take_while_held``: the core takes the values again in every cycle of a request, and the node's
+hold registers do not change then, so no port shows it; the ring crossing's data are only sampled
+once more. The take watch (``eco3/take_watch_tb.sv``) wraps the top-level testbench and fails a
+take under a raised acknowledge while the copy request is low, by hierarchical name, which the
+sign-off's bench may not do, so it runs only in ``make eco3-mutants``. Its reference runs, the
+eleven tests of the sign-off's bench (``random`` at seed 1), pass on release 1.8's RTL, which
+takes the configuration again under a kept acknowledge 63 times in ``core_reset`` and once in
+``limit_changes``.
+
+Known gaps of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The listed miss: ``hist_tready`` rises up to 39 ``clk`` cycles after a core reset during which
+  the node ends a transfer that the core took before the reset, when the release comes just after
+  the node's request fell.
+* The take's new term reads the copy request where the RTL's intent is "no configuration"; the
+  two are complements after every reset, which the RTL shows and no proof checks on its own. The
+  sign-off's equivalence proves the layout equal to this RTL.
+* Survivors 7, 14 and 102 are killed only outside the sign-off, so its figures stay at 93.3% over
+  all modules and 95.0% of control.
+* Release 1.7's known gaps stand.

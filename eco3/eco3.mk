@@ -240,6 +240,6 @@ $(eval $(call variant_final,eco3,ECO3))
 eco3-ci: eco3-bench eco3-before eco3-measure eco3-mutants
 
 # picture of the ECO's final layout with the taken spares ringed, captioned with its run, as in
-# make eco3-picture RUN="release 1.7, run NNN, commit HASH"
+# make eco3-picture RUN="release 1.8, run NNN, commit HASH"
 eco3-picture: $(ECO3_FLOW)/6_final.odb
 	TAKEN_SPARES=$(ECO3_PATCH)/taken.txt $(PYTHON_EXE) doc/layout.py $(ECO3_FLOW)/6_final.def doc/layout_eco3.png "$(RUN)"

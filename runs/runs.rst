@@ -268,6 +268,17 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 6,441 um2
+   * - 028
+     - ``9c57a6d``
+     - configuration take after a core reset, release 1.8, metal-only ECO on release 1.6's layout
+       in the eco3 configuration, sign-off PASS, then PASS with ``--record``; one patch attempt
+       before it
+     - +24.2 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 6,441 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
@@ -281,8 +292,8 @@ of release 1.4 on that layout, whose overflow is that of the compact's route, si
 patch's nets were routed again. Rows 020 to 023 give those of the taps12 configuration, the 12-tap
 derivative of release 1.5 in a die of 194.400 x 97.200 um, whose global route ends with no
 overflow. Rows 024 and 025 give those of the lowpower configuration, release 1.6 in the same die, whose
-global route also ends with no overflow. Rows 026 and 027 give those of the eco3 configuration, the metal-only
-ECO of release 1.7 on that layout, whose overflow is that of release 1.6's route, since only the
+global route also ends with no overflow. Rows 026 to 028 give those of the eco3 configuration, the metal-only
+ECOs of releases 1.7 and 1.8 on that layout, whose overflow is that of release 1.6's route, since only the
 patch's nets were routed again.
 
 Runs 002 and 003 also missed setup in the shift mode by 5.0 ns, through a constraint on
