@@ -2283,7 +2283,7 @@ RTL
 * Configuration crossing: in reset the core's acknowledge is kept while the synchronized request
   is high, and the configuration returns to its reset values with the copy request raised, as
   before. A transfer that the core took before its reset took effect is therefore not taken
-  again, and the copy follows it.
+  again, and the copy follows it; release 1.8 takes it again (section Release 1.8).
 * Ring node: the synchronized copy request counts as a busy configuration crossing. Without it
   the node is idle for one cycle of ``ring_clk`` between the end of a transfer that the core kept
   acknowledged through its reset and the start of the copy, and ``STATUS`` bit 0 reads clear there

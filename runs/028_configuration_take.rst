@@ -73,7 +73,7 @@ ring edge moves 0.2 ns past it. ``crossing_sweep`` adds the same 41 and 294 of 1
 
 On release 1.8's RTL ``core_reset`` passes: 24 resets with nothing in flight at ``clk`` edge 7 to
 35, 81 after a transfer at 7 to 32, of which the 41 new ones at 7 to 11 (release 1.7's logic: up
-to 58 there). A scratch sweep of the same kind, outside the tree, measured release 1.7's logic
+to 64 there). A scratch sweep of the same kind, outside the tree, measured release 1.7's logic
 and release 1.6's RTL before the bench was written.
 
 ``make eco3-mutants``: 10 of 10 killed, with the take watch's eleven reference runs passing. The

@@ -25,7 +25,7 @@ groups (`make eco3-picture`).
 
 | Target | Specification | Release 1.8 | Run | State |
 |---|---|---|---|---|
-| `hist_tready` after a core reset alone | 7 to 35 `clk` cycles after the release (integration notes, Clocks and resets) | test `core_reset`: 41 resets of four `clk` edges from 0 to 30 ns after a `GAIN` write rise by edge 11 (release 1.7's logic: up to 58), all 81 after a transfer by edge 32 and 24 with nothing in flight by edge 35; test `crossing_sweep`: 490 of 515 after a transfer by edge 35, 25 at edge 36 to 39 | 028 | missed by up to 4 cycles after a reset during which the ring node ends the transfer, listed below; met otherwise |
+| `hist_tready` after a core reset alone | 7 to 35 `clk` cycles after the release (integration notes, Clocks and resets) | test `core_reset`: 41 resets of four `clk` edges from 0 to 30 ns after a `GAIN` write rise by edge 11 (release 1.7's logic: up to 64), all 81 after a transfer by edge 32 and 24 with nothing in flight by edge 35; test `crossing_sweep`: 490 of 515 after a transfer by edge 35, 25 at edge 36 to 39 | 028 | missed by up to 4 cycles after a reset during which the ring node ends the transfer, listed below; met otherwise |
 | Crossings across a core reset | each request acknowledged once; `STATUS` bits 0 and 1, once clear, clear until the next write to their crossing, or for bit 0 the next core reset; a `TEMPLATE_WRITE` accepted while `rst_n` is low written whole | test `core_reset` passes with both rules in every test; release 1.7's logic fails only the time to `hist_tready` (62 faults), release 1.6's RTL 3 echo, 13 bit-1 and 23 bit-0 faults | 028 | met |
 | Function | release 1.6's otherwise, bit-exact against the model | 12 of 12 bench runs on the RTL, 24 of 24 on the synthesized and final netlists | 028 | met |
 | Coverage | 90% of lines and branches (sign-off bars) | 100% lines, 98.8% branches by the design's own bench | 028 | met |
