@@ -279,6 +279,16 @@ the standard-cell area without fill and taps.
      - 0
      - 0
      - 6,441 um2
+   * - 029
+     - ``8d83d80``
+     - ``make signoff`` of all eight levels from a clean checkout, release 1.8 on release 1.6's
+       rebuilt layout, sign-off PASS; release run PASS
+     - +24.2 ps
+     - 0
+     - +10.9 ps
+     - 0
+     - 0
+     - 6,441 um2
 
 Rows 009 to 011 give the figures of the eco1 configuration, the ECO of release 1.1 on the 1.0
 database. Their overflow is that of the incremental global route of the patch and the repair,
@@ -292,7 +302,7 @@ of release 1.4 on that layout, whose overflow is that of the compact's route, si
 patch's nets were routed again. Rows 020 to 023 give those of the taps12 configuration, the 12-tap
 derivative of release 1.5 in a die of 194.400 x 97.200 um, whose global route ends with no
 overflow. Rows 024 and 025 give those of the lowpower configuration, release 1.6 in the same die, whose
-global route also ends with no overflow. Rows 026 to 028 give those of the eco3 configuration, the metal-only
+global route also ends with no overflow. Rows 026 to 029 give those of the eco3 configuration, the metal-only
 ECOs of releases 1.7 and 1.8 on that layout, whose overflow is that of release 1.6's route, since only the
 patch's nets were routed again.
 

@@ -55,9 +55,14 @@ values across such a reset without a state that a power-up reset would leave unk
 review, finding 44). `make eco3-measure` runs that test, which fails the bound there and nowhere
 else.
 
-Release 1.8 is signed off in run 028 on its own configuration. The rebuild of all eight
-configurations from a clean checkout (`make signoff`), the release run on `vanderhoof_hpu_eco3` and
-the tag `v1.8` follow in run 029.
+Release 1.8 is signed off and tagged `v1.8` at `8d83d80`. Run 029
+([runs/029_release_1_8.rst](runs/029_release_1_8.rst)), `make signoff` from a clean checkout of
+`8d83d80`, signed off all eight configurations in 68 min, each "SIGNOFF PASS", with every final
+DEF byte for byte that of its earlier run (release 1.8's `3ea1292d`, run 028's) and every `record`
+check within its margin; the release run, `signoff run signoff/vanderhoof_hpu_eco3.toml
+--release`, then passed on the same build (30 passed; lines 100%, branches 98.8%, mutants 93.3% of
+all and 95.0% of control by the design's own bench). The commits after `8d83d80` change documents
+and run records only.
 
 ## Releases
 
@@ -71,7 +76,7 @@ the tag `v1.8` follow in run 029.
 | 1.5, 12-tap derivative with a 256x64 template store | `31dadbc`, `v1.5` | `vanderhoof_hpu_taps12` | signed off in run 023 |
 | 1.6, low-power derivative in the slot of 1.5 | `a5b7e6d`, `v1.6` | `vanderhoof_hpu_lowpower` | signed off in run 025 |
 | 1.7, crossing repair, metal-only ECO on 1.6 | `d62fb32`, `v1.7` | `vanderhoof_hpu_eco3` at its tag | signed off in run 027 |
-| 1.8, configuration take after a core reset, metal-only ECO on 1.6 | pending run 029 | `vanderhoof_hpu_eco3` | signed off in run 028; release run pending |
+| 1.8, configuration take after a core reset, metal-only ECO on 1.6 | `8d83d80`, `v1.8` | `vanderhoof_hpu_eco3` | signed off in run 029 |
 
 Release 1.8 takes release 1.7's place in folder `eco3/`, build folder `build/eco3` and
 configuration `vanderhoof_hpu_eco3`, with the same limits and frozen checks; release 1.7 builds
@@ -101,8 +106,8 @@ and release 1.0). Release 1.8's stream (`eco3-ci`) runs its bench, coverage and 
 the sign-off command, test `core_reset` on release 1.6's RTL and on release 1.7's logic, each of
 which must fail (`eco3-before`), the measurement of core resets, which must fail the bound on
 `hist_tready` only in the listed miss (`eco3-measure`), the take watch on the sign-off's tests and
-the ten mutants of the repair's lines (`eco3-mutants`). At `d62fb32`, release 1.7's tag, CI took 18 min 28 s on a clean
-clone with an empty HOME and no other environment, beside the first 19 minutes of run 027.
+the ten mutants of the repair's lines (`eco3-mutants`). On a clean clone of `8d83d80`, with an empty HOME and no other
+environment, it took 8 min 31 s, beside the first minutes of run 029.
 
     make signoff
 
