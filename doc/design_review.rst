@@ -601,13 +601,13 @@ leaves is finding 44.
        1.7's logic fails that bound 62 times in the test (``make eco3-before``), and the mutants
        ``take_as_release17``, ``take_on_copy_only`` and ``take_needs_both`` are killed.
    * - 44
-     - After the mend, a reset during which the node ends the transfer that the core took before
-       it still loses the values, and the copy follows. When the release comes just after the
-       node's request fell, ``hist_tready`` rises up to 39 cycles after it: 25 of the 515 resets
-       after a transfer that test ``crossing_sweep`` measures, of 14 to 30 edges.
+     - After the mend, a reset during which, or within four cycles of ``clk`` after whose
+       release, the node ends the transfer that the core took before it still loses the values,
+       and the copy follows; ``hist_tready`` rises up to 39 cycles after the release: 25 of the
+       515 resets after a transfer that test ``crossing_sweep`` measures, of 14 to 30 edges.
      - low
      - None: to keep the taken values across such a reset the core would need a state that
-       holds while the node's request is low and ``rst_n`` is low, which a power-up reset also
-       shows, so a power-up would leave it unknown. Listed as a miss of release 1.8.
+       holds while the node's request is low and the core is held in reset, which a power-up
+       reset also shows, so a power-up would leave it unknown. Listed as a miss of release 1.8.
      - ``make eco3-measure`` runs ``crossing_sweep``, which must fail the bound in these resets
        and in no other check, and reports them.

@@ -514,9 +514,10 @@ reset, so ``STATUS`` bits 0 and 1, once they read clear, stay clear until the ne
 their crossing, or for bit 0 the next core reset, and a ``TEMPLATE_WRITE`` accepted during a core
 reset is written whole. After a core reset that came just after the core took a configuration
 transfer, release 1.8's core takes that transfer again under the same acknowledge if the node's
-request still stands at the release, and ``hist_tready`` rises within 35 cycles of ``clk``; if the
-node ends the transfer during the reset, the copy follows it and ``hist_tready`` rises up to 39
-cycles after the release, a miss of release 1.8 (section Clocks and resets). Release 1.7 waits for
+request still stands four cycles of ``clk`` after the release, and ``hist_tready`` rises within 35
+cycles of ``clk``; if the node ends the transfer during the reset or within four cycles of ``clk``
+after its release, the copy follows it and ``hist_tready`` rises up to 39 cycles after the
+release, a miss of release 1.8 (section Clocks and resets). Release 1.7 waits for
 the copy after every such reset, up to 64 cycles. Release 1.8 takes seven of the 494 spare cells, in
 groups 7, 8 and 18 beside the ring node, and 487 stay tied; its 22 nets are routed on M2 to M5. The
 figures of the table in section Low-power derivative hold unchanged (run 028) but setup at FF,
@@ -691,9 +692,12 @@ must see at least 4 rising edges of ``clk`` while ``rst_n`` is low, and the ring
 ``ring_clk`` while ``ring_rst_n`` is low. The two resets may be released in either order. After
 a core reset alone, ``hist_tready`` rises 7 to 35 cycles of ``clk`` after the release, by the
 reset's width and the phase of ``ring_clk``. A miss of release 1.8: after a core reset during
-which the ring node ends a configuration transfer that the core took before the reset, it rises
-up to 39 cycles after the release when the release comes just after the node's request fell, as
-the copy then follows that transfer (resets of 14 to 30 edges in the measurement). Release 1.7
+which, or within four cycles of ``clk`` after whose release, the ring node ends a configuration
+transfer that the core took before the reset, it rises up to 39 cycles after the release, as the
+copy then follows that transfer (resets of 14 to 30 edges in the measurement). The core's
+registers leave reset some cycles after the release and see the node's request through a
+two-stage synchronizer, so a request that falls within four cycles after the release reaches
+them as if it had fallen during the reset. Release 1.7
 misses it further: up to 64 cycles after any core reset that came just after the core took a
 configuration transfer. After both resets it rises at most 68 cycles after the later release. In functional use ``test_mode`` and ``scan_en`` must
 be held at 0.

@@ -495,9 +495,10 @@ release is synchronous. In test mode (``test_mode`` high) each domain's reset fo
        and takes it after the release. ``hist_tready`` rises only when it has arrived. The first
        transfer that the core takes after the reset, the copy or one that the node had sent and
        the core had not yet taken, serves as the copy. So does a transfer that the core took
-       before its reset took effect and whose request the node still holds at the release: the
-       core takes it again under the acknowledge that it kept, and the node sees one
-       acknowledge. If the node ends that transfer during the reset, the copy follows it.
+       before its reset took effect and whose request the node still holds four cycles of
+       ``clk`` after the release: the core takes it again under the acknowledge that it kept,
+       and the node sees one acknowledge. If the node ends that transfer during the reset or
+       within four cycles of ``clk`` after its release, the copy follows it.
      - The node sends its reset values (gain 1.0, offset 0, echo limit 4) to the core.
    * - Unaffected
      - Image pass-through, ring node
@@ -592,8 +593,8 @@ Requests that meet
        Resets, or for release 1.5 in section 12-tap derivative
    * - Core reset just after a crossing's acknowledge
      - The crossing ends once: the template is not written again, and the configuration is taken
-       again under the same acknowledge if its request still stands at the release, or else the
-       copy follows it (section Resets)
+       again under the same acknowledge if its request still stands four cycles of ``clk``
+       after the release, or else the copy follows it (section Resets)
 
 Speed grade 2
 -------------
@@ -768,10 +769,10 @@ release 1.8 also takes a standing configuration request again after a core reset
 pins, outline, clocks, port delays, registers and latencies in cycles are those of release 1.6,
 and ``ID`` reads revision 0x03 in all three, so firmware cannot tell them apart by ``ID``. Every
 rule of this document holds for release 1.8. It misses one figure of the integration notes
-(section Clocks and resets): after a core reset during which the ring node ends a configuration
-transfer that the core took before the reset, ``hist_tready`` rises up to 39 cycles of ``clk``
-after the release when the release comes just after the node's request fell, against at most 35
-for any other core reset alone.
+(section Clocks and resets): after a core reset during which, or within four cycles of ``clk``
+after whose release, the ring node ends a configuration transfer that the core took before the
+reset, ``hist_tready`` rises up to 39 cycles of ``clk`` after the release, against at most 35 for
+any other core reset alone.
 
 In releases 1.0 to 1.6 a core reset clears the core's acknowledge of both crossings:
 

@@ -2335,16 +2335,17 @@ RTL
 The core takes a configuration request while it has not acknowledged it, as before, and also while
 its copy request stands, that is while it has no configuration:
 ``config_take = config_request && (!cross_config_ack || cross_copy_request)``. A request that
-stands at the release after the core acknowledged it before its reset took effect is then taken
+still stands four cycles of ``clk`` after the release, the core having acknowledged it before its
+reset took effect, is then taken
 again at once, under the acknowledge that it kept, so the node still sees one acknowledge, and the
 take clears the copy request, so no copy follows. The node's hold registers allow the second take,
 since they stay unchanged from before the request rises until the node has seen the acknowledge
 low. The copy request is the complement of ``config_ready`` after every reset; the patch reads it
 because its flop sits beside the ring node, where ``config_ready``'s sits about 100 um away.
 
-A reset during which the node ends the transfer, the request falling while ``rst_n`` is low, still
-loses the values, and the copy follows once the handshake has returned to idle. When its release
-comes just after the request fell, ``hist_tready`` rises up to 39 cycles after it, a listed miss
+A reset during which, or within four cycles of ``clk`` after whose release, the node ends the
+transfer still loses the values, and the copy follows once the handshake has returned to idle;
+``hist_tready`` rises up to 39 cycles after the release, a listed miss
 (design review, finding 44): the core cannot keep the taken values across such a reset without a
 state that a power-up reset would leave unknown, since the node's request is low in both.
 

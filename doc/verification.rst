@@ -1317,7 +1317,7 @@ Bench changes
 * Test ``core_reset`` adds 41 resets of four ``clk`` edges from 0 to 30 ns after the ring edge
   that samples a ``GAIN`` write, in steps of 0.75 ns, each with ``STATUS`` read in every ring
   cycle and measured. Up to 9.4 ns the core has not yet taken the transfer; later, it has, and
-  the node's request still stands at the release.
+  the node's request still stands four cycles of ``clk`` after the release.
 * A reset whose fall would come at a ring edge falls 0.2 ns after it, so that the ring edges of
   the measurement count from it without a race; it applies at 0 and 30 ns.
 * Test ``crossing_sweep`` adds the same 41 resets and 294 of 14 to 40 edges by twos, from 0 to
@@ -1332,11 +1332,11 @@ passes all twelve tests in the simulator at RTL and in the sign-off's build.
 Measurement of core resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco3-measure`` runs ``crossing_sweep`` on release 1.8's RTL and on release 1.6's. On
-release 1.8's it fails the bound in 25 of its 515 resets after a ``GAIN`` write, at ``clk`` edge
-36 to 39, after resets of 14 to 30 edges whose release comes just after the node's request fell
-(design review, finding 44), and in no other check; the target requires exactly that, and prints
-the count. In the simulator at RTL:
+``make eco3-measure`` runs ``crossing_sweep`` on release 1.8's RTL and on release 1.6's. On release
+1.8's it fails the bound in 25 of its 515 resets after a ``GAIN`` write, at ``clk`` edge 36 to 39,
+after resets of 14 to 30 edges during which, or within four cycles of ``clk`` after whose release,
+the node's request fell (design review, finding 44), and in no other check; the target requires
+exactly that, and prints the count. In the simulator at RTL:
 
 .. list-table::
    :header-rows: 1
@@ -1408,9 +1408,9 @@ takes the configuration again under a kept acknowledge 63 times in ``core_reset`
 Known gaps of release 1.8
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The listed miss: ``hist_tready`` rises up to 39 ``clk`` cycles after a core reset during which
-  the node ends a transfer that the core took before the reset, when the release comes just after
-  the node's request fell.
+* The listed miss: ``hist_tready`` rises up to 39 ``clk`` cycles after a core reset during which,
+  or within four cycles of ``clk`` after whose release, the node ends a transfer that the core took
+  before the reset.
 * The take's new term reads the copy request where the RTL's intent is "no configuration"; the
   two are complements after every reset, which the RTL shows and no proof checks on its own. The
   sign-off's equivalence proves the layout equal to this RTL.

@@ -77,8 +77,9 @@ eco3-before: $(ECO3)/patched $(LOWPOWER)/patched
 
 # the measurement of core resets (test crossing_sweep, outside the sign-off's twelve runs) on the
 # repaired RTL and on release 1.6's, which fails bit 0's rule. On the repaired RTL it fails the
-# 35-edge bound on hist_tready in the resets during which the ring node ends a transfer that the
-# core took before the reset, a listed miss, and must fail no other check.
+# 35-edge bound on hist_tready in the resets during which, or within four clk cycles after whose
+# release, the ring node ends a transfer that the core took before the reset, a listed miss, and
+# must fail no other check.
 ECO3_MEASURE = $(ECO3)/measure
 eco3-measure: $(ECO3)/patched $(LOWPOWER)/patched
 	@rm -rf $(ECO3_MEASURE)

@@ -37,13 +37,14 @@ the first; the take clears the copy request, so no copy follows. The first form 
 ``!config_ready``, which is the copy request's complement after every reset; its patch missed
 setup, as below.
 
-What the mend leaves: a reset during which the node ends the transfer (the node sees the kept
-acknowledge and drops its request while ``rst_n`` is low) loses the values, and the copy follows.
-When the release comes just after the request fell, ``hist_tready`` rises up to 39 cycles after
-it. To keep the taken values across such a reset the core would need a state that holds while
-both the node's request and ``rst_n`` are low; a power-up reset shows the same inputs, so such a
-state would stay unknown there, and the four-state reset check would fail. It is a listed miss
-(design review, finding 44).
+What the mend leaves: a reset during which, or within four cycles of ``clk`` after whose release,
+the node ends the transfer (the node sees the kept acknowledge and drops its request before the
+synchronized request reaches the core's registers out of reset) loses the values, and the copy
+follows; ``hist_tready`` rises up to 39 cycles after the release. To keep the taken values across
+such a reset the core would need a state that holds while the node's request is low and the core
+is held in reset; a power-up reset shows the same inputs, so such a state would stay unknown
+there, and the four-state reset check would fail. It is a listed miss (design review, finding
+44).
 
 The bench
 ---------

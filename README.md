@@ -25,7 +25,7 @@ groups (`make eco3-picture`).
 
 | Target | Specification | Release 1.8 | Run | State |
 |---|---|---|---|---|
-| `hist_tready` after a core reset alone | 7 to 35 `clk` cycles after the release (integration notes, Clocks and resets) | test `core_reset`: 41 resets of four `clk` edges from 0 to 30 ns after a `GAIN` write rise by edge 11 (release 1.7's logic: up to 64), all 81 after a transfer by edge 32 and 24 with nothing in flight by edge 35; test `crossing_sweep`: 490 of 515 after a transfer by edge 35, 25 at edge 36 to 39 | 028 | missed by up to 4 cycles after a reset during which the ring node ends the transfer, listed below; met otherwise |
+| `hist_tready` after a core reset alone | 7 to 35 `clk` cycles after the release (integration notes, Clocks and resets) | test `core_reset`: 41 resets of four `clk` edges from 0 to 30 ns after a `GAIN` write rise by edge 11 (release 1.7's logic: up to 64), all 81 after a transfer by edge 32 and 24 with nothing in flight by edge 35; test `crossing_sweep`: 490 of 515 after a transfer by edge 35, 25 at edge 36 to 39 | 028 | missed by up to 4 cycles after a reset during which, or within four `clk` cycles after whose release, the ring node ends the transfer, listed below; met otherwise |
 | Crossings across a core reset | each request acknowledged once; `STATUS` bits 0 and 1, once clear, clear until the next write to their crossing, or for bit 0 the next core reset; a `TEMPLATE_WRITE` accepted while `rst_n` is low written whole | test `core_reset` passes with both rules in every test; release 1.7's logic fails only the time to `hist_tready` (62 faults), release 1.6's RTL 3 echo, 13 bit-1 and 23 bit-0 faults | 028 | met |
 | Function | release 1.6's otherwise, bit-exact against the model | 12 of 12 bench runs on the RTL, 24 of 24 on the synthesized and final netlists | 028 | met |
 | Coverage | 90% of lines and branches (sign-off bars) | 100% lines, 98.8% branches by the design's own bench | 028 | met |
@@ -46,14 +46,16 @@ from the same build; the bench figures are those of the simulator at RTL. The in
 Crossing repair gives what firmware sees, and the measurement of core resets (`make eco3-measure`)
 is in the document Vanderhoof-HPU verification, section Release 1.8.
 
-The miss: after a core reset during which the ring node ends a configuration transfer that the
-core took before the reset, the core has lost the values and the copy follows the transfer, so
-when the release comes just after the node's request fell, `hist_tready` rises up to 39 `clk`
-cycles after it (25 of the 515 resets after a transfer in `crossing_sweep`, of 14 to 30 edges;
-release 1.7 up to 64, release 1.6 up to 25 in the same sweep). The core cannot keep the taken
-values across such a reset without a state that a power-up reset would leave unknown (design
-review, finding 44). `make eco3-measure` runs that test, which fails the bound there and nowhere
-else.
+The miss: after a core reset during which, or within four `clk` cycles after whose release, the
+ring node ends a configuration transfer that the core took before the reset, the core has lost the
+values and the copy follows the transfer, so `hist_tready` rises up to 39 `clk` cycles after the
+release (25 of the 515 resets after a transfer in `crossing_sweep`, of 14 to 30 edges; release 1.7
+up to 64, release 1.6 up to 25 in the same sweep). The core's registers leave reset some cycles
+after `rst_n` rises and see the node's request through a two-stage synchronizer, so a request that
+falls within four cycles after the release reaches them as if it had fallen during the reset. The
+core cannot keep the taken values across such a reset without a state that a power-up reset would
+leave unknown (design review, finding 44). `make eco3-measure` runs that test, which fails the
+bound there and nowhere else.
 
 Release 1.8 is signed off and tagged `v1.8` at `8d83d80`. Run 029
 ([runs/029_release_1_8.rst](runs/029_release_1_8.rst)), `make signoff` from a clean checkout of
@@ -83,15 +85,15 @@ configuration `vanderhoof_hpu_eco3`, with the same limits and frozen checks; rel
 and signs off from its tag `v1.7`. The figures, notes and open items of releases 1.0 to 1.7, and
 the make targets of each, are in [doc/releases.rst](doc/releases.rst).
 
-Open in release 1.8: `hist_tready` rises up to 39 `clk` cycles after a core reset during which
-the ring node ends a configuration transfer that the core took before the reset, against 35 (the
-miss above); the sign-off's mutant survivors 7, 14 and 102 are killed only by benches that probe
-inside the design, outside the sign-off (the take watch, the macro clock bench and the template
-store watch); the SRAM views are typical-only estimates without layout, so SRAM timing, power and
-IR drop are estimates and the SRAMs are black boxes in DRC and LVS; the DRC deck runs on a sample
-of the die's windows; the reset measurements are samples in simulation, and the synchronizers
-resolve at once there; `ID` reads revision 0x03 in releases 1.6, 1.7 and 1.8 alike, so firmware
-cannot tell them apart by it.
+Open in release 1.8: `hist_tready` rises up to 39 `clk` cycles after a core reset during which, or
+within four `clk` cycles after whose release, the ring node ends a configuration transfer that the
+core took before the reset, against 35 (the miss above); the sign-off's mutant survivors 7, 14 and
+102 are killed only by benches that probe inside the design, outside the sign-off (the take watch,
+the macro clock bench and the template store watch); the SRAM views are typical-only estimates
+without layout, so SRAM timing, power and IR drop are estimates and the SRAMs are black boxes in
+DRC and LVS; the DRC deck runs on a sample of the die's windows; the reset measurements are samples
+in simulation, and the synchronizers resolve at once there; `ID` reads revision 0x03 in releases
+1.6, 1.7 and 1.8 alike, so firmware cannot tell them apart by it.
 
 ## Building and signing off
 
